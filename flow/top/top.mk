@@ -20,7 +20,7 @@ TOP_RUN = OUT_DIR=$(TOP) PART_DIR=$(PART) PART_LEF=$(PART_LEF) PART_LIB=$(PART_L
   QT_QPA_PLATFORM=offscreen $(RUN_OPENROAD)
 CHECK_FLOORPLAN = $(OPENROAD) -python -no_init -exit scripts/check_floorplan.py
 
-.PHONY: part-abstract top-floorplan top-pdn top-place top-cts top-route top-final \
+.PHONY: part-abstract top-floorplan top-pdn top-place top-cts top-grt top-route top-final \
 	check-floorplan check-floorplan-part check-floorplan-selftest
 
 # PARTITION VIEWS
@@ -64,8 +64,14 @@ $(TOP)/cts.inputs: $(TOP)/3_place.odb flow/top/cts.tcl $(TOP_STAGE)
 $(TOP)/4_cts.odb: $(TOP)/cts.inputs
 	$(TOP_STAGE_RUN) -log $(TOP)/logs/4_cts.log flow/top/cts.tcl
 
+top-grt: $(TOP)/5_1_grt.odb
+
+$(TOP)/grt.inputs: $(TOP)/4_cts.odb flow/top/grt.tcl $(TOP_STAGE)
+$(TOP)/5_1_grt.odb: $(TOP)/grt.inputs
+	$(TOP_STAGE_RUN) -log $(TOP)/logs/5_1_grt.log flow/top/grt.tcl
+
 # Global routing runs on THREADS and detailed routing on ROUTE_THREADS.
-$(TOP)/route.inputs: $(TOP)/4_cts.odb flow/top/route.tcl $(TOP_STAGE)
+$(TOP)/route.inputs: $(TOP)/5_1_grt.odb flow/top/route.tcl flow/part/checks.tcl $(TOP_COMMON)
 $(TOP)/5_route.odb: $(TOP)/route.inputs
 	$(TOP_STAGE_RUN) -log $(TOP)/logs/5_route.log flow/top/route.tcl
 

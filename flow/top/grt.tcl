@@ -1,0 +1,55 @@
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/scan.tcl
+source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/clocks.tcl
+source [file dirname [info script]]/../part/checks.tcl
+source [file dirname [info script]]/../part/reports.tcl
+
+read_db $out/4_cts.odb
+read_corners
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+restrict_cells
+set_parasitics
+
+# GLOBAL ROUTE
+# Signals use M2 to M7 and clocks M4 to M7. Over the partitions only the reserved M6 bands and M7 are
+# open, which the floorplan's blockages hold. A route with overflow stops here.
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_report_file $out/reports/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+model_part_clock_pins
+report_corners "at global route"
+
+# REPAIR ON ROUTED WIRES
+# Incremental global routing underflows its edge usage during repair_timing here (GRT-0228),
+# so repair works on the first route's parasitics and the design is routed again after it.
+repair_design
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 10
+restore_sequential_vt
+detailed_placement
+global_route -congestion_report_file $out/reports/5_1_congestion_repair.rpt
+global_connect
+estimate_parasitics -global_routing
+model_part_clock_pins
+report_corners "after repair, routed again"
+
+# HOLD ON THE NEW ROUTE
+# The route after repair moves wires, and the first routed top read -42.8 ps of hold at FF on
+# ring_clk paths that repair had closed on the first route. Hold is repaired once more, and the
+# design routed again with the few new buffers.
+repair_timing -hold -hold_margin 10
+restore_sequential_vt
+detailed_placement
+global_route -congestion_report_file $out/reports/5_1_congestion_hold.rpt
+global_connect
+estimate_parasitics -global_routing
+model_part_clock_pins
+
+report_corners "after repair at global route"
+report_clock_tree "at global route" $out/reports/5_1_grt.clock_tree.rpt
+check_cell_mix
+check_legal_placement
+write_db $out/5_1_grt.odb
