@@ -44,6 +44,11 @@ what = "unread_input"
 names = ["s_tuser[5]", "s_tuser[6]"]
 reason = "the channel number within the partition is TUSER[4:0]; bits [6:5] select the stream and are checked by the top's stream distribution"
 
+[[allow]]
+what = "constant_output"
+names = ["res_data[63]"]
+reason = "record bit 63 is reserved and always 0, and synthesis ties the port once the record queue's head read is defined for every pointer code"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

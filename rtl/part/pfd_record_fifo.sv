@@ -25,6 +25,7 @@ module pfd_record_fifo #(
   logic                slots_empty;
   logic                slot_read;
   logic                slot_write;
+  logic [63:0]         slot_head;
 
   // OUTPUT STAGE CONTROL
   // out_ready comes straight from the port into this stage. A registered copy would
@@ -36,6 +37,18 @@ module pfd_record_fifo #(
   assign slot_read   = out_load & !slots_empty;
   assign slot_write  = push & !(out_load & slots_empty);
 
+  // HEAD SLOT
+  // The pointers count to SLOTS - 1 only. A code past the last slot reads zero, as the netlist
+  // always did, rather than an X from beyond the end of the array.
+  always_comb begin
+    slot_head = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (read_ptr == PTR_BITS'(s)) begin
+        slot_head = slot_data[s];
+      end
+    end
+  end
+
   // OUTPUT STAGE
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -44,7 +57,7 @@ module pfd_record_fifo #(
     end else if (out_load) begin
       if (!slots_empty) begin
         out_valid <= 1'b1;
-        out_data  <= slot_data[read_ptr];
+        out_data  <= slot_head;
       end else if (push) begin
         out_valid <= 1'b1;
         out_data  <= push_data;
@@ -87,8 +100,17 @@ module pfd_record_fifo #(
   end
 
   // A push into a full queue would lose a record. The accept rule in front of the
-  // pipeline prevents it.
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  // pipeline prevents it. The check starts at the first reset, because a simulation can
+  // start from any state.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  no_overflow: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !(push && (count == COUNT_BITS'(DEPTH)) && !pop));
 
 endmodule

@@ -578,7 +578,24 @@ module pfd_tile_update #(
   end
 
   // CHECKS
+  // A simulation can start from any state, and the checks read up to 45 cycles of history, so
+  // they run only from 63 cycles after a reset. No tile can arrive earlier, because the region
+  // memory is cleared for 256 cycles after every reset.
+  logic       reset_seen = 1'b0;
+  logic [5:0] since_reset = 6'd0;
+  logic       checks_on;
   logic [1:0] records;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen  <= 1'b1;
+      since_reset <= 6'd0;
+    end else if (since_reset != 6'd63) begin
+      since_reset <= since_reset + 6'd1;
+    end
+  end
+
+  assign checks_on = reset_seen & (since_reset == 6'd63);
 
   always_ff @(posedge clk) begin
     if (!rst_n || head_valid) begin
@@ -590,26 +607,26 @@ module pfd_tile_update #(
 
   // The front end gives head_valid at most three edges after the last beat, so a byte
   // written two cycles after head_valid lands at most six edges after the last beat.
-  a_thumb_due: assert property (@(posedge clk) disable iff (!rst_n)
+  a_thumb_due: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     $past(head_valid, 2) |-> (state == S_DECIDE));
-  a_thumb_written: assert property (@(posedge clk) disable iff (!rst_n)
+  a_thumb_written: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     (state == S_DECIDE) && !discard && sampled |-> (|u_thumb.ram_we));
-  a_thumb_only_then: assert property (@(posedge clk) disable iff (!rst_n)
+  a_thumb_only_then: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     (|u_thumb.ram_we) |-> $past(head_valid, 2));
 
   // 45 cycles after head_valid is at most 48 after the last beat.
-  a_update_ends: assert property (@(posedge clk) disable iff (!rst_n)
+  a_update_ends: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     $past(head_valid, 45) |-> !busy);
-  a_no_overlap: assert property (@(posedge clk) disable iff (!rst_n)
+  a_no_overlap: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     head_valid |-> (state == S_IDLE));
 
-  a_two_records: assert property (@(posedge clk) disable iff (!rst_n)
+  a_two_records: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     rec_valid |-> (records < 2'd2));
-  a_busy_covers: assert property (@(posedge clk) disable iff (!rst_n)
+  a_busy_covers: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     rec_valid |-> busy);
-  a_format_free: assert property (@(posedge clk) disable iff (!rst_n)
+  a_format_free: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     total_valid |-> !format_busy);
-  a_no_head_in_clear: assert property (@(posedge clk) disable iff (!rst_n)
+  a_no_head_in_clear: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     head_valid |-> !clearing);
 
 endmodule
