@@ -96,7 +96,7 @@ $(PART)/5_route.odb: $(PART)/route.inputs
 	  $(OPENROAD) -no_init -threads $(ROUTE_THREADS) -exit -log $(PART)/logs/5_route.log flow/part/route.tcl
 
 $(PART)/final.inputs: $(PART)/5_route.odb flow/part/finish.tcl flow/part/checks.tcl $(PART_CORNERS) $(PART_COMMON)
-$(PART)/6_final.odb $(PART)/6_final.def $(PART)/6_final.spef &: $(PART)/final.inputs
+$(PART)/6_final.odb $(PART)/6_final.def $(PART)/6_final.v $(PART)/6_final.spef &: $(PART)/final.inputs
 	OUT_DIR=$(PART) SDC_FILE=$(PART_SDC) $(RUN_OPENROAD) -log $(PART)/logs/6_final.log flow/part/finish.tcl
 
 $(PART)/gds.inputs: $(PART)/6_final.def flow/part/stream.py

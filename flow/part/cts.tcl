@@ -173,6 +173,17 @@ global_connect
 report_corners "after repair"
 report_clock_arrival "after repair" $out/clock_latency.txt
 report_sram_clocks
+
+# DUMMY LOADS
+# The tree builder can leave a dummy load in SLVT, which no clock cell may be. It takes the LVT
+# cell of the same size, since a dummy load drives nothing.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match clkload* [$inst getName]]} continue
+  if {[regexp {^(\w+_ASAP7_75t_)SL$} [[$inst getMaster] getName] -> stem]} {
+    $inst swapMaster [[ord::get_db] findMaster ${stem}L]
+  }
+}
+
 check_cell_mix
 
 # CHECKS

@@ -20,6 +20,7 @@ check_supplies
 # The database and the DEF are written before extraction, which drops the router's patches.
 write_db $out/6_final.odb
 write_def $out/6_final.def
+write_verilog $out/6_final.v
 
 # PARASITICS
 # One extraction serves both corners, since the kit has a single set of rules. It is read back for each

@@ -35,6 +35,14 @@ set_placement_padding -global -left 0 -right 0
 
 # Chains are stitched again on the legal placement, which shortens them, and the order file is the final one.
 stitch_chains $chain_count $out/scan_chains.tsv
+
+# PORT BUFFERS
+# Every port gets a buffer beside its pin. They go in after the last stitch, which connects the scan
+# ports straight to flops.
+buffer_ports -inputs -outputs
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
 global_connect
 
 # CHECKS

@@ -36,8 +36,9 @@ proc swap_scan_flops {scan_enable} {
 
 # STITCHING
 # The flops are split into equal vertical strips, one a chain, in the order of the scan ports along the edge.
-# In its strip a chain runs north through the west half and back south through the east half, so that both
-# ends stay near the south edge. SDFHx1 has only QN, so every stage inverts.
+# In its strip a chain is a short open tour from its scan_in pin to its scan_out pin, built nearest first
+# and then improved by segment reversals (2-opt). Ordering by strip halves alone gave 6.9% of the routed
+# signal wire. SDFHx1 has only QN, so every stage inverts.
 proc scan_flops {} {
   set flops {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -48,6 +49,98 @@ proc scan_flops {} {
 
 proc centre {inst} {
   set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Entries are {inst x y}. The tour starts next to start {x y} and, unless end is empty, finishes
+# next to end. Distances are Manhattan, in database units.
+proc tour_order {entries start end} {
+  set count [llength $entries]
+  if {$count < 2} { return $entries }
+  for {set i 0} {$i < $count} {incr i} {
+    set x($i) [lindex $entries $i 1]
+    set y($i) [lindex $entries $i 2]
+  }
+  set start_x [lindex $start 0]
+  set start_y [lindex $start 1]
+  set closed [expr {[llength $end] == 2}]
+  if {$closed} {
+    set end_x [lindex $end 0]
+    set end_y [lindex $end 1]
+  }
+
+  # Nearest first
+  set left {}
+  for {set i 0} {$i < $count} {incr i} { lappend left $i }
+  set path {}
+  set here_x $start_x
+  set here_y $start_y
+  while {[llength $left]} {
+    set best -1
+    set best_distance 0
+    set best_index 0
+    set index 0
+    foreach i $left {
+      set distance [expr {abs($x($i) - $here_x) + abs($y($i) - $here_y)}]
+      if {$best < 0 || $distance < $best_distance} {
+        set best $i
+        set best_distance $distance
+        set best_index $index
+      }
+      incr index
+    }
+    lappend path $best
+    set left [lreplace $left $best_index $best_index]
+    set here_x $x($best)
+    set here_y $y($best)
+  }
+
+  # Segment reversals. Position -1 is the start point and position count the end point.
+  for {set i 0} {$i < $count} {incr i} { set node($i) [lindex $path $i] }
+  set x(start) $start_x
+  set y(start) $start_y
+  set node(-1) start
+  if {$closed} {
+    set x(end) $end_x
+    set y(end) $end_y
+    set node($count) end
+  }
+  for {set pass 0} {$pass < 50} {incr pass} {
+    set improved 0
+    for {set i 0} {$i < $count - 1} {incr i} {
+      set before $node([expr {$i - 1}])
+      set first $node($i)
+      set cut_first [expr {abs($x($before) - $x($first)) + abs($y($before) - $y($first))}]
+      for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+        set last $node($j)
+        set delta [expr {abs($x($before) - $x($last)) + abs($y($before) - $y($last)) - $cut_first}]
+        if {$j + 1 < $count || $closed} {
+          set after $node([expr {$j + 1}])
+          set delta [expr {$delta + abs($x($first) - $x($after)) + abs($y($first) - $y($after)) \
+            - abs($x($last) - $x($after)) - abs($y($last) - $y($after))}]
+        }
+        if {$delta < 0} {
+          for {set low $i; set high $j} {$low < $high} {incr low; incr high -1} {
+            set swap $node($low)
+            set node($low) $node($high)
+            set node($high) $swap
+          }
+          set first $node($i)
+          set cut_first [expr {abs($x($before) - $x($first)) + abs($y($before) - $y($first))}]
+          set improved 1
+        }
+      }
+    }
+    if {!$improved} break
+  }
+
+  set ordered {}
+  for {set i 0} {$i < $count} {incr i} { lappend ordered [lindex $entries $node($i)] }
+  return $ordered
+}
+
+proc bterm_xy {bterm} {
+  set box [$bterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
@@ -112,13 +205,12 @@ proc stitch_chains {chain_count order_file} {
     set size [expr {$total / $chain_count + ($chain < $total % $chain_count)}]
     set strip [lrange $flops $start [expr {$start + $size - 1}]]
     incr start $size
-    set half [expr {($size + 1) / 2}]
-    set north [lsort -integer -index 2 [lrange $strip 0 [expr {$half - 1}]]]
-    set south [lsort -integer -decreasing -index 2 [lrange $strip $half end]]
-    set order [concat $north $south]
 
     set port [$block findBTerm "scan_in\[$chain\]"]
     if {$port eq "NULL"} { error "no port scan_in\[$chain\]" }
+    set exit [$block findBTerm "scan_out\[$chain\]"]
+    if {$exit eq "NULL"} { error "no port scan_out\[$chain\]" }
+    set order [tour_order $strip [bterm_xy $port] [bterm_xy $exit]]
     set source [$port getNet]
     if {$source eq "NULL"} {
       set source [odb::dbNet_create $block "scan_in\[$chain\]"]
