@@ -34,6 +34,9 @@ module pfd_event_log (
   logic [4:0][24:0] slot_data;
   logic [4:0]       slot_lost;
   logic [4:0]       slot_valid;
+  logic [7:0]       valid_code;      // slot_valid by 3-bit source code
+  logic             grant_lost;
+  logic [24:0]      grant_data;
   logic [4:0][15:0] lost;
   logic [4:0]       grant;
   logic [2:0]       grant_index;
@@ -106,6 +109,8 @@ module pfd_event_log (
   // ROUND ROBIN INTO THE LOG
   assign count_next = count + 9'(grant_any) - 9'(pop_seen);
 
+  assign valid_code = {3'b000, slot_valid};
+
   always_comb begin
     logic [3:0] index;
     grant       = 5'd0;
@@ -116,7 +121,7 @@ module pfd_event_log (
       if (index >= 4'(SOURCES)) begin
         index = index - 4'(SOURCES);
       end
-      if (!grant_any && slot_valid[index[2:0]] && !log_full) begin
+      if (!grant_any && valid_code[index[2:0]] && !log_full) begin
         grant[index[2:0]] = 1'b1;
         grant_index       = index[2:0];
         grant_any         = 1'b1;
@@ -142,8 +147,21 @@ module pfd_event_log (
     end
   end
 
+  // GRANTED SLOT
+  // The codes past the last source read zero rather than an X from beyond the arrays.
   always_comb begin
-    if (slot_lost[grant_index]) begin
+    grant_lost = 1'b0;
+    grant_data = '0;
+    for (int s = 0; s < SOURCES; s++) begin
+      if (grant_index == 3'(s)) begin
+        grant_lost = slot_lost[s];
+        grant_data = slot_data[s];
+      end
+    end
+  end
+
+  always_comb begin
+    if (grant_lost) begin
       grant_kind = KIND_LOST;
     end else if (grant_index == 3'd4) begin
       grant_kind = KIND_ALARM;
@@ -154,7 +172,7 @@ module pfd_event_log (
 
   always_ff @(posedge clk) begin
     if (grant_any) begin
-      write_data <= {grant_kind, grant_index, slot_data[grant_index]};
+      write_data <= {grant_kind, grant_index, grant_data};
     end
   end
 
