@@ -47,9 +47,15 @@ def platform_dir():
 
 
 # The kit ships behavioural models for RVT only. The other Vt flavours have the same function, so each
-# RVT module is repeated under their names, with the UDPs declared once, in the kit's own file.
+# RVT module is repeated under their names, with the UDPs declared once.
+# Every delay in the kit's models is zero, so a flop on a deeper branch of a clock tree samples what a
+# flop on a shallower branch launched at the same edge, and a chain loses a cycle. The models' clock-to-
+# output paths are given 20 ps here, and the simulation honours them (-gspecify).
+CLOCK_TO_OUTPUT_NS = "0.02"
+
+
 def cell_models(out):
-    """The kit's RVT models read in place, and their LVT and SLVT copies written to out."""
+    """One file with the kit's RVT models, clock-to-output delays set, and their LVT and SLVT copies."""
     stdcell = os.path.join(platform_dir(), "verilog/stdcell")
     kit = sorted(glob.glob(os.path.join(stdcell, "asap7sc7p5t_*_RVT_TT_*.v"))) + [os.path.join(stdcell, "empty.v")]
     if len(kit) < 6 or not all(os.path.isfile(path) for path in kit):
@@ -58,12 +64,19 @@ def cell_models(out):
     for path in kit:
         with open(path) as handle:
             text += handle.read() + "\n"
-    text = re.sub(r"^\s*primitive\b.*?^\s*endprimitive\b", "", text, flags=re.S | re.M)
-    copies = os.path.join(out, "cells_lvt_slvt.v")
-    with open(copies, "w") as handle:
+    text, timed = re.subn(r"^(\s*\((?:posedge|negedge) CLK => .*\)\s*=\s*)0\s*;", rf"\g<1>{CLOCK_TO_OUTPUT_NS};",
+                          text, flags=re.M)
+    if timed == 0:
+        return None
+    primitive = re.compile(r"^\s*primitive\b.*?^\s*endprimitive\b", flags=re.S | re.M)
+    primitives = "\n".join(match.group(0) for match in primitive.finditer(text))
+    cells = primitive.sub("", text)
+    models = os.path.join(out, "cells.v")
+    with open(models, "w") as handle:
+        handle.write(primitives + "\n" + cells)
         for vt in ("L", "SL"):
-            handle.write(re.sub(r"\b(\w+)_ASAP7_75t_R\b", rf"\1_ASAP7_75t_{vt}", text))
-    return kit + [copies]
+            handle.write(re.sub(r"\b(\w+)_ASAP7_75t_R\b", rf"\1_ASAP7_75t_{vt}", cells))
+    return [models]
 
 
 def simulate(bench, top, files, out, timeout, plusargs=()):
@@ -79,7 +92,7 @@ def simulate(bench, top, files, out, timeout, plusargs=()):
     sim_log = os.path.join(out, "simulation.log")
     try:
         with open(compile_log, "w") as log:
-            built = subprocess.run(["iverilog", "-g2012", "-o", image, "-s", top, bench, *files, *models],
+            built = subprocess.run(["iverilog", "-g2012", "-gspecify", "-o", image, "-s", top, bench, *files, *models],
                                    stdout=log, stderr=subprocess.STDOUT, timeout=timeout)
         if built.returncode != 0:
             return compile_log, f"iverilog failed, see {compile_log}"
