@@ -94,3 +94,10 @@ set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 # One clk period bounds it.
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
+
+# The ring hub's request fields pass from ring_clk registers to the D pins of clk registers. In shift
+# the scan enable holds every scan flop on SI, so those D pins capture nothing, and the two trees,
+# which are not balanced to each other, put the paths about 200 ps short of hold. Their hold check
+# is cut. The scan paths between the clocks enter SI pins and lockup latches, and keep theirs.
+set clk_data_pins [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "lib_pin_name == D"]
+set_false_path -hold -from [get_clocks ring_clk] -to $clk_data_pins

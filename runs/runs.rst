@@ -12,6 +12,7 @@ Run    What                                  Stage        WNS (ps)    TNS (ps)  
 06     partition first full pass             routed       -40.0       -6306     +2.5 ps   0          0      23,232 cells
 07     partition second pass                 routed       +13.3       0         +3.6 ps   0          0      23,377 cells, 3,442 um2
 08     top, designed clock trunk             clock tree   -16.9       --        +9.4 ps   0          --     skew 66.1 / 50.1 ps
+09     top first route                       routed       +30.4       0         -12.5 ps  0          0      18,481 cells, die 104,598 um2
 =====  ====================================  ===========  ==========  ========  ========  =========  =====  =====================
 
 Timing is at SS with 5% OCV and 28 ps of setup uncertainty, with ideal
@@ -20,4 +21,4 @@ of SS and FF after it. Routed figures are after extraction. Records:
 ``01_first_synthesis.rst``, ``02_partition_placement.rst``,
 ``03_bench_bringup.rst``, ``04_top_placement.rst``, ``05_mutants.rst``,
 ``06_partition_first_pass.rst``, ``07_partition_second_pass.rst``,
-``08_top_clock_tree.rst``.
+``08_top_clock_tree.rst``, ``09_top_first_route.rst``.

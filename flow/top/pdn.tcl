@@ -58,7 +58,8 @@ add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -p
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -starts_with POWER \
   -offset [mesh_offset $bump_x0 [dbu_to_um [$core xMin]]]
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+# Default V6 arrays stand 34 nm apart, below the deck's 45 nm (64,436 markers in the first top GDS).
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 # Default via arrays break V8 spacing in the GDS.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
@@ -109,6 +110,8 @@ foreach bump $bumps {
 }
 
 set channel [open $out/bumps.toml w]
+puts $channel "# Bump feed points of the top's supply mesh, written by flow/top/pdn.tcl (make top-pdn) to"
+puts $channel "# build/pfd_top/bumps.toml and committed from there. Do not edit by hand."
 puts $channel "\[power\]"
 foreach net {VDD VSS} {
   if {[llength [dict get $points $net]] == 0} {
