@@ -265,6 +265,37 @@ proc build_clock_trunk {tap_size tap_width} {
   return $taps
 }
 
+# ROOT BESIDE THE SINKS
+# A port's clock runs in buffers at the repeater spacing to the centre of its sinks, which then
+# hang on the last net. The stock tree built from the pin itself left ring_clk's leaf buffers
+# up to 70 um from their registers, with 142 ps of clock-pin slew.
+proc root_near_sinks {port name} {
+  global branch_master repeater_spacing
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  lassign [$bterm getFirstPinLocation] found port_x port_y
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend sinks $iterm }
+  }
+  if {![llength $sinks]} { error "$port has no sinks" }
+  set xs [lmap iterm $sinks {lindex [iterm_xy $iterm] 0}]
+  set ys [lmap iterm $sinks {lindex [iterm_xy $iterm] 1}]
+  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  set length [expr {abs($x - $port_x) + abs($y - $port_y)}]
+  set count [expr {max(1, int(ceil(double($length) / [um $repeater_spacing])))}]
+  set root [clock_run $net [list $port_x $port_y] [list $x $y] $count $branch_master clkbuf_${name}]
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $root
+  }
+  puts [format "Clock: %s rooted at x %.1f y %.1f um after %d buffers, %d sinks" $port \
+    [dbu_to_um $x] [dbu_to_um $y] $count [llength $sinks]]
+  return $root
+}
+
 # CLOCK GROUPS
 # Partitions count at their pin arrival plus their own mean insertion delay, and each tap at
 # the mean of its registers.

@@ -57,5 +57,5 @@ proc restrict_cells {} {
 proc set_parasitics {} {
   global platform
   source $platform/setRC.tcl
-  set_routing_layers -signal M2-M7 -clock M2-M7
+  set_routing_layers -signal M2-M7 -clock M4-M7
 }

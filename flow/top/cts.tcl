@@ -32,15 +32,19 @@ set taps [build_clock_trunk 450 50.0]
 
 # CLOCK TREE
 # Trees are built below the taps only, so that the trunk keeps its buffers. ring_clk and tck
-# get stock trees. No dummy loads: with two corners loaded the builder picks a dummy cell from
-# the fast library, finds no physical master for it and stops (CTS-0118).
+# get stock trees below a root beside their sinks. Leaf clusters are held to 15 um and 12 sinks:
+# with the builder's own limits a leaf net of tap 8 in the first routed top ran 68 ps of wire to
+# its farthest register, which saw 229 ps of clock-pin slew at SS. No dummy loads: with two
+# corners loaded the builder picks a dummy cell from the fast library, finds no physical master
+# for it and stops (CTS-0118).
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set roots [lmap net $taps {$net getName}]
 foreach port {ring_clk tck} {
-  lappend roots [[[$block findBTerm $port] getNet] getName]
+  lappend roots [[root_near_sinks $port ${port}_root] getName]
 }
 clock_tree_synthesis -clk_nets $roots -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
-  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+  -sink_clustering_enable -sink_clustering_max_diameter 15 -sink_clustering_size 12 \
+  -repair_clock_nets -dont_use_dummy_load
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -9,8 +9,13 @@ read_db $out/5_route.odb
 read_corners
 
 # FILL
-# Plain fillers only, because decap cells carry M1 shapes that can break spacing to routed wires.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Plain fillers only, in each Vt so that every gap can match its neighbours' implant, because
+# decap cells carry M1 shapes that can break spacing to routed wires.
+set fillers {}
+foreach vt $vts {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
 global_connect
 check_legal_placement
 check_supplies
@@ -45,42 +50,6 @@ report_checks -path_delay min -scenes FF -group_path_count 5 > $out/reports/6_fi
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/6_final.electrical.rpt
 check_cell_mix
 report_design_area
-
-# SCAN WIRING
-# Wire on the nets that join scan elements, against all routed signal wire of the top.
-set block [ord::get_db_block]
-set scan_nets {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[string match SDFH* $master]} {
-    set net [[$inst findITerm SI] getNet]
-  } elseif {[string match scan_lockup_* [$inst getName]]} {
-    set net [[$inst findITerm D] getNet]
-  } else {
-    continue
-  }
-  if {$net ne "NULL"} { dict set scan_nets [$net getName] $net }
-}
-foreach inst [insts_of_master $part_cell] {
-  foreach iterm [$inst getITerms] {
-    if {[regexp {^scan_(in|out)} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-      dict set scan_nets [[$iterm getNet] getName] [$iterm getNet]
-    }
-  }
-}
-proc wire_length {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} { return 0 }
-  return [$wire getLength]
-}
-set scan_length 0
-dict for {name net} $scan_nets { incr scan_length [wire_length $net] }
-set signal_length 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK}} { incr signal_length [wire_length $net] }
-}
-puts [format "Scan wiring: %.0f um of %.0f um of routed signal wire (%.2f%%), on %d nets" \
-  [dbu_to_um $scan_length] [dbu_to_um $signal_length] [expr {100.0 * $scan_length / $signal_length}] [dict size $scan_nets]]
 
 # IR DROP
 set_ir_loads

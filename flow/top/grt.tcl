@@ -25,29 +25,22 @@ report_corners "at global route"
 # REPAIR ON ROUTED WIRES
 # Incremental global routing underflows its edge usage during repair_timing here (GRT-0228),
 # so repair works on the first route's parasitics and the design is routed again after it.
-repair_design
+# The first routed top had 192 pins over the 320 ps slew limit at FF after extraction, where
+# repair without margin had seen none, so slew and capacitance keep the partition's margins.
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10
+
+# Setup repair clones and resizes gates, which leaves slew misses of its own, so slew is repaired
+# once more before hold. Hold keeps 20 ps: the route after repair moves wires, and the first
+# routed top lost 23 ps of hold at FF between this repair and extraction.
+repair_design -slew_margin 20 -cap_margin 10
+repair_timing -hold -hold_margin 20
 restore_sequential_vt
 detailed_placement
 global_route -congestion_report_file $out/reports/5_1_congestion_repair.rpt
 global_connect
 estimate_parasitics -global_routing
 model_part_clock_pins
-report_corners "after repair, routed again"
-
-# HOLD ON THE NEW ROUTE
-# The route after repair moves wires, and the first routed top read -42.8 ps of hold at FF on
-# ring_clk paths that repair had closed on the first route. Hold is repaired once more, and the
-# design routed again with the few new buffers.
-repair_timing -hold -hold_margin 10
-restore_sequential_vt
-detailed_placement
-global_route -congestion_report_file $out/reports/5_1_congestion_hold.rpt
-global_connect
-estimate_parasitics -global_routing
-model_part_clock_pins
-
 report_corners "after repair at global route"
 report_clock_tree "at global route" $out/reports/5_1_grt.clock_tree.rpt
 check_cell_mix

@@ -33,6 +33,11 @@ detailed_placement
 stitch_top_chains $out/scan_chains.tsv
 estimate_parasitics -placement
 repair_design
+
+# PORT BUFFERS
+# Every port gets a buffer beside its pin, after the last stitch, which connects the scan ports
+# straight to flops and latches.
+buffer_ports -inputs -outputs
 detailed_placement
 check_placement -verbose
 set block [ord::get_db_block]

@@ -60,35 +60,6 @@ proc iterm_xy {iterm} {
   return [list $x $y]
 }
 
-# SEGMENT ORDER
-# A segment runs in columns, north first and alternating, from the side away from its partition
-# pin towards it. Three columns end it at the north edge of the spine for an upper partition
-# and two at the south edge for a lower one.
-proc snake {flops pin_x pin_y} {
-  if {![llength $flops]} { return {} }
-  set xs [lmap entry $flops {lindex $entry 1}]
-  set ys [lmap entry $flops {lindex $entry 2}]
-  set centre_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-  set columns [expr {$pin_y > $centre_y ? 3 : 2}]
-  set columns [expr {min($columns, [llength $flops])}]
-  set centre_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-  set sorted [lsort -integer -index 1 $flops]
-  if {$pin_x < $centre_x} { set sorted [lreverse $sorted] }
-  set order {}
-  set start 0
-  for {set column 0} {$column < $columns} {incr column} {
-    set size [expr {[llength $sorted] / $columns + ($column < [llength $sorted] % $columns)}]
-    set part [lrange $sorted $start [expr {$start + $size - 1}]]
-    incr start $size
-    if {$column % 2 == 0} {
-      lappend order {*}[lsort -integer -index 2 $part]
-    } else {
-      lappend order {*}[lsort -integer -decreasing -index 2 $part]
-    }
-  }
-  return $order
-}
-
 # UNSTITCHING
 # Scan inputs, latch inputs, partition scan pins and scan outputs are freed, and ties or
 # buffers left without a load go with them. Lockup latches stay for the next stitch.
@@ -233,10 +204,16 @@ proc stitch_top_chains {order_file} {
       set source [odb::dbNet_create $block "scan_in\[$chain\]"]
       $port connect $source
     }
+    # Each segment is a short tour (tour_order) from the chain's port, or from the last clk
+    # flop for the ring_clk flops, to the partition pin.
     set element 0
+    set here [bterm_xy $port]
     foreach clock {clk ring_clk} {
-      set order [snake [dict get $parts $chain $clock] $pin_x $pin_y]
+      set end [list $pin_x $pin_y]
+      if {$clock eq "clk" && [llength [dict get $parts $chain ring_clk]]} { set end {} }
+      set order [tour_order [dict get $parts $chain $clock] $here $end]
       if {![llength $order]} continue
+      set here [lrange [lindex $order end] 1 2]
       foreach entry $order {
         set inst [lindex $entry 0]
         [$inst findITerm SI] connect $source
