@@ -17,6 +17,20 @@ global_connect
 check_legal_placement
 check_supplies
 
+# NET NAMES
+# A net that carries a port's name without reaching that port would be read as the port in the written
+# netlist. The tie of the constant res_data[63] once kept the name scan_out[0], and the written netlist
+# drove scan_out[0] twice.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set net [$block findNet [$bterm getName]]
+  if {$net ne "NULL" && [$bterm getNet] ne $net} {
+    set name "[string map {\[ _ \] {}} [$bterm getName]]_internal"
+    puts "Net [$bterm getName] does not reach its port and is renamed $name"
+    $net rename $name
+  }
+}
+
 # The database and the DEF are written before extraction, which drops the router's patches.
 write_db $out/6_final.odb
 write_def $out/6_final.def

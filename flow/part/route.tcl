@@ -24,7 +24,12 @@ report_corners "at global route"
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 45
-repair_timing -hold -hold_margin 10
+
+# Setup repair clones and resizes gates, which left 77 pins over the slew limit at FF in the third
+# pass, so slew is repaired once more. Hold keeps 20 ps, because routing took 8.5 ps of the 10 ps
+# margin there and the block's hold reads a few ps worse in flat timing at the top.
+repair_design -slew_margin 20 -cap_margin 10
+repair_timing -hold -hold_margin 20
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0

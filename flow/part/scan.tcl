@@ -160,9 +160,9 @@ proc unstitch_chains {chain_count} {
     $port disconnect
     remove_dead_drivers $net
     # A tie or logic net that still has loads keeps the port's name, and the written netlist would then
-    # drive the port twice. It is renamed.
+    # drive the port twice. It is renamed, also where it reaches another port (a constant output).
     set left [$block findNet "scan_out\[$chain\]"]
-    if {$left ne "NULL" && ![llength [$left getBTerms]]} {
+    if {$left ne "NULL" && $port ni [$left getBTerms]} {
       $left rename "scan_out_${chain}_unstitched"
     }
   }
