@@ -1,14 +1,27 @@
 name,figure,value
 pfd_part,bench_cycles_per_tile,64
-pfd_part,cell_area_um2,3442.02
+pfd_part,cell_area_um2,3465.72
 pfd_part,core_area_um2,18174.8
 pfd_part,die_area_um2,18289.2
 pfd_part,excepted_endpoints,0
 pfd_part,exceptions,12
-pfd_part,hold_slack_ns,0.003573
+pfd_part,hold_slack_ns,0.001527
 pfd_part,period_ns,0.941
-pfd_part,power_mw,55.7257
-pfd_part,setup_slack_ns,0.013262
-pfd_part,synth_cells,20151
-pfd_part,timed_endpoints,32197
-pfd_part,wire_length_um,176322
+pfd_part,power_mw,55.8436
+pfd_part,setup_slack_ns,0.010624
+pfd_part,synth_cells,20030
+pfd_part,timed_endpoints,32185
+pfd_part,wire_length_um,175793
+pfd_top,bench_cycles_per_tile,64
+pfd_top,cell_area_um2,2871.12
+pfd_top,core_area_um2,102753
+pfd_top,die_area_um2,104598
+pfd_top,excepted_endpoints,2286
+pfd_top,exceptions,71
+pfd_top,hold_slack_ns,-0.000294
+pfd_top,max_delays_ns,29.941
+pfd_top,period_ns,0.941
+pfd_top,setup_slack_ns,-0.047449
+pfd_top,synth_cells,14752
+pfd_top,timed_endpoints,28699
+pfd_top,wire_length_um,224631

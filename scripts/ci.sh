@@ -1,11 +1,11 @@
 #!/usr/bin/env bash
-# Landing checks: sign-off function groups at both levels, both levels through placement
-# with the flow's checks, early sign-off of both levels, and the floorplan check.
+# Landing checks: sign-off function groups at both levels (coverage since the RTL freeze), both levels
+# through placement with the flow's checks, early sign-off of both levels, and the floorplan check.
 set -u
 cd "$(dirname "$0")/.."
 
 threads="${THREADS:-8}"
-function_checks="${FUNCTION_CHECKS:-lock,design,bench,mutants}"
+function_checks="${FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}"
 out=build/ci
 mkdir -p "$out"
 passed=0

@@ -55,10 +55,10 @@ names = ["evt_data[25]", "evt_data[26]", "evt_data[27]", "evt_data[28]", "evt_da
 reason = "evt_data[56:25] is used by no event kind, and kinds 1 to 3 leave evt_data[63:62] at zero (Interface of Telde-PFD, section Event port)"
 
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_part*/scan_in*"]
+hold = { scan_en = 0, "u_part*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the RTL declares the scan ports with scan_out tied low and the partitions' scan_in pins tied low, and the flow swaps in scan flops and stitches the chains with lockup latches after global placement"
+reason = "the RTL declares the scan ports with scan_out tied low and ties the partitions' scan_in pins low, and the flow swaps in scan flops and stitches the chains, through lockup latches into the partitions' scan_in pins, after global placement; those pins are read only in shift"
 
 
 # The bump feed points are generated with the top's grid and committed, since the configuration
