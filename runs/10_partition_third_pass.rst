@@ -106,3 +106,27 @@ power               --                               55.8 mW
 
 The open item is the slew of the cloned gates; its row in
 ``signoff/pending`` names the fix that did not finish routing.
+
+Power and IR drop with the memory test as the workload
+------------------------------------------------------
+
+``signoff run signoff/pfd_part_bist.toml --only power,ir`` takes the
+TAP-driven March C- run as the workload in place of the all-channel one
+(out folder ``build/signoff/pfd_part-bist``, 7 min on 4 cores). The macros
+draw their BIST estimates in both runs, so only the logic differs:
+
+==============  ==================  ==================
+Figure          All channels        Memory test
+==============  ==================  ==================
+power           55.84 mW            56.27 mW
+logic power     9.45 mW             9.86 mW
+IR drop VDD     0.289%              0.293%
+IR drop VSS     0.263%              0.262%
+==============  ==================  ==================
+
+The memory test draws 0.4 mW more than the all-channel workload, so the
+all-channel case does not bound it, contrary to the plan's assumption; both
+stay well inside the partition's 0.5%. Both figures average over the whole
+run, and both rest on the macros' estimates. The top's power and IR checks
+do not run (a locked limit, see ``signoff/pending``), so the same
+comparison at the top is not made.

@@ -48,7 +48,7 @@ RTL changes need a reason from a report, a review or a failing test.
 | clk skew across the hierarchy | 100 ps | 80.1 ps SS, 57.1 ps TT, 46.4 ps FF (flat, final netlists and parasitics); the command's clk skew figure for the top 98.6 ps | `make check-skew`, runs/11 |
 | Scan chains | 40, longest at most 2% over the mean | 40 chains of 436-437 (+0.05%), 48 lockup latches; flush passes on the final netlists | `make check-chains`, `make check-scan-flush` |
 | Scan wiring | under 3% of signal wire length | not met: 4.23% partition, 4.78% top, 4.36% across the hierarchy (routed) | `make check-scan-wirelength`, runs/10 |
-| Static IR drop | 3% a rail (0.5% partition, 2.5% top) | partition 0.29% VDD, 0.26% VSS (sign-off); top 1.89% VDD, 1.72% VSS (flow's estimate with the macro figures; the command's run stops on a locked limit) | runs/10, runs/11 |
+| Static IR drop | 3% a rail (0.5% partition, 2.5% top) | partition 0.29% VDD, 0.26% VSS (sign-off; 0.293% with the memory test as the workload, which draws 0.4 mW more); top 1.89% VDD, 1.72% VSS (flow's estimate with the macro figures; the command's run stops on a locked limit) | runs/10, runs/11 |
 | March C- on every macro, TAP-driven | pass on the final netlist | passes on all 39 macros in gate simulation of the final netlists, and fails as it must with stuck bits | `make check-bist-sim`, runs/10 |
 | Bench mutants | 85% of 30, 70% of 20 in control | partition 96.7% and 85%; top 96.7% and 80% | runs/10, runs/11 |
 
