@@ -414,7 +414,10 @@ the partition gets 0.5% (3.2 mV, from its M6 pins) and the top 2.5%
 alone draw 1.03 W/mm2 at their memory-test estimates, so the top grid is
 the hard part. The power used for both levels is the all-channel workload
 with every macro at its memory-test estimate (2.0, 3.5 and 1.2 mW per
-256x64, 256x128 and 128x64 macro), which bounds the memory-test case too.
+256x64, 256x128 and 128x64 macro). A run with the memory test as the
+workload is made as well: in the partition its logic draws about 0.4 mW more
+than in the all-channel workload, so the worse of the two is checked, not
+only the all-channel case.
 
 Clock
 ~~~~~
