@@ -81,8 +81,12 @@ A second route of the pass (3b), with slew repaired again after setup
 repair and 20 ps of hold margin, reached +22.2 ps setup and +18.9 ps hold
 at FF after repair at global route. Its detailed route, on 4 threads beside
 the top's, stood at 6 violations for several iterations after 65 minutes
-and was stopped to leave time for sign-off. The pass is signed off on the
-first route; the script change stands for the next build.
+and was stopped to leave time for sign-off. Run again alone on 8 threads,
+it reached the same 6 markers on M3 (3 spacing, 1 short, 2 end-of-line
+keep-out) after 30 minutes and kept them through three more iterations
+(20 minutes), so it was stopped as not converging. The pass is signed off
+on the first route; the script change stands, and the 6 markers are the
+next thing to look at.
 
 Sign-off
 --------
