@@ -305,6 +305,13 @@ A host read of a word in the cycle after the pipeline wrote it returns the
 new word; in particular a read of a thumbnail word in the cycle after a
 byte merge returns the merged word.
 
+In capture mode (``test_mode`` 1, ``scan_en`` 0) each memory returns its scan
+observe register instead of the stored word. That register holds the
+memory's write data of the previous cycle with the address, write enable
+and chip enable XORed into bits [9:2], 1 and 0, so a read of region entry e
+returns e in bits [9:2], 1 in bit 0 and 0 in every other bit, and the
+stored entry is kept.
+
 Partition memory test
 ---------------------
 
