@@ -137,6 +137,7 @@ clean-top:
 
 # The project's own sign-off checks.
 -include scripts/checks.mk
+-include flow/handoff.mk
 
 # SIGN-OFF
 # Both levels to GDS, the sign-off command on each (partition first, since the top's check of levels

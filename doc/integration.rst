@@ -8,25 +8,72 @@ sizes, clocks and floorplan are in the specification.
 Hand-off views
 --------------
 
-Each level is built by ``make`` from a clean checkout. The views are written
-under ``build/LEVEL/``:
+Each level is built by ``make`` from a clean checkout, and ``make views``
+takes both to their final databases in ``build/LEVEL/``. ``make handoff``
+then writes the views of each level to ``build/handoff/LEVEL/`` (the folder
+is ``HANDOFF_DIR``). It builds no database: a missing input stops it by
+name, and it fails unless every file below exists at the end.
 
-=====================  ================================================
-View                   Notes
-=====================  ================================================
-GDS                    ``6_final.gds``, the partition's merged into the top
-LEF                    abstract of the partition with the reserved M6 bands free
-Liberty                one view a corner (SS, TT, FF), each written in a session
-                       with only that corner loaded
-netlist                ``6_final.v``
-SPEF                   from the sign-off run's extraction
-SDC                    ``constraints/LEVEL.MODE.sdc`` for func, shift, capture
-                       and bist
-=====================  ================================================
+=======  ===========================  =============================================
+View     File                         Notes
+=======  ===========================  =============================================
+GDS      ``LEVEL.gds``                copy of ``6_final.gds``, the top's with the
+                                      partitions' layout in it
+LEF      ``LEVEL.lef``                abstract, the partition's with the reserved
+                                      M6 bands free
+Liberty  ``LEVEL_SS.lib``,            one view a corner, each written in a session
+         ``LEVEL_TT.lib``,            with only that corner loaded (the top's with
+         ``LEVEL_FF.lib``             the partition's view of the same corner)
+netlist  ``LEVEL.v``                  the final netlist without fillers and taps
+SPEF     ``LEVEL_SS.spef``,           the extraction of the finishing stage
+         ``LEVEL_TT.spef``,           (``6_final.spef``), once a corner
+         ``LEVEL_FF.spef``
+SDC      ``LEVEL.MODE.sdc``           ``constraints/LEVEL.MODE.sdc`` for func,
+                                      shift, capture and bist
+=======  ===========================  =============================================
+
+ASAP7 has a single set of extraction rules, so the three SPEF files of a
+level carry the same parasitics. The timing views are written from the
+flow's constraints with no derate and no driving cell on the clock ports,
+so the chip applies its own. Each view gives the insertion delay from
+``clk`` as clock tree path arcs on that pin.
 
 The constraints are in ps and fF and use the sign-off command's
 ``at_mean_arrival`` helper for the port budgets, so they count from the mean
 clock arrival at the port registers.
+
+Blocks
+------
+
+The figures are those of the final databases of runs 10 (partition) and 11
+(top).
+
+=======================  ======================================  ==========================================
+Item                     ``pfd_part``                            ``pfd_top``
+=======================  ======================================  ==========================================
+routed database          ``build/pfd_part/6_final.odb``          ``build/pfd_top/6_final.odb``
+size                     211.68 x 86.40 um                       457.38 x 228.69 um
+signal pins              252 on the south edge, on M3            270 on the west edge on M4 (pixel streams,
+                                                                 ``clk``, ``rst_n``), 102 on the east edge
+                                                                 on M4 (event port, ring), 87 on the south
+                                                                 edge on M5 (TAP and test)
+power pins               M6 straps of 0.288 um across the full   M9 straps of 1.6 um over the full height,
+                         width, 20 VDD centred at y = 6.094 and  45 VDD from x = 5.39 + 10n um and 45 VSS
+                         8.014 + 8.64n um and 10 VSS at          from x = 10.39 + 10n um
+                         y = 6.862 + 8.64n um
+placement blockages      none                                    none
+obstructions in the LEF  M1 to M5 whole, M6 outside the          M1 to M9 whole but for a 1.05 um strip
+                         reserved bands                          along the north edge
+reserved M6 bands        10 bands of 2.88 um centred at          none of its own, its buses use the
+                         y = 4.32 + 8.64n um, held by routing    partitions' bands
+                         blockages in the database
+=======================  ======================================  ==========================================
+
+The top places the partitions at y = 4.32 um modulo 8.64 um, the lower two
+mirrored (MX), so their rows and M6 tracks fall on the top's. Over each
+partition the top repeats the partition's blockages (M1 to M5, and M6
+outside the bands), stopping 0.5 um inside its edges to leave its pins
+free.
 
 Clocks and resets
 -----------------
@@ -43,51 +90,6 @@ no record for 128 cycles while the memories are cleared. The host must then
 write the threshold word of every channel that is to be judged: the low
 half first, then the high half, which arms the channel.
 
-Memory test from the TAP
-------------------------
-
-The TAP has a 4-bit instruction register:
-
-=============  ======  =====================================================
-Instruction    Code    Use
-=============  ======  =====================================================
-IDCODE         0001    reads 0x1F0D0001; selected after Test-Logic-Reset
-MBIST_CTRL     1000    bit 0: start on a rising edge
-MBIST_STATUS   1001    41 bits: done, any fail, 39 fail flags
-BYPASS         1111    every other code too
-=============  ======  =====================================================
-
-A test runs as follows:
-
-1. Load MBIST_CTRL and shift in 0, then load it again and shift in 1. The
-   ``clk`` side starts only on a rising edge of the request that it has seen
-   low since its own reset.
-2. Wait about 2,600 ``clk`` cycles (2.8 us at 941 ps). Traffic stops, because
-   the controller holds the pipelines in reset.
-3. Load MBIST_STATUS and shift out 41 bits, least significant first: bit 0
-   done, bit 1 any fail, bits 2 to 40 the fail flags. Flag f is partition
-   f / 9, macro f mod 9 (thumbnail banks 0 to 7, region memory 8) for f
-   below 36; 36 is the threshold memory, 37 the state memory and 38 the
-   event log.
-4. Write the thresholds again: the test destroys every memory.
-
-Scan
-----
-
-In shift ``test_mode`` and ``scan_en`` are 1, in capture ``test_mode`` is 1
-and ``scan_en`` 0. The synchronized resets are replaced by the raw pins in
-``test_mode``. The 40 chains run from ``scan_in[i]`` to ``scan_out[i]``:
-first a segment of the top's flops, then a lockup latch, then chain
-``i mod 10`` of partition ``i / 10``. Every stage inverts, because the scan
-flop has only an inverted output. The chain order, flop by flop, is written
-by the flow to ``build/pfd_top/scan_chains.tsv`` and
-``build/pfd_part/scan_chains.tsv``.
-
-The synchronizer flops and the TAP are not scanned. In ``test_mode`` every
-SRAM wrapper returns a register of the macro's inputs instead of the macro's
-output, so capture observes the logic in front of each macro, the thumbnail
-merge among it.
-
 Power
 -----
 
@@ -95,3 +97,106 @@ The top's M8 and M9 mesh is fed from VDD and VSS bumps on a 50 um grid in
 a checkerboard. The bump positions are written by the power-grid stage to
 ``build/pfd_top/bumps.toml``. The IR-drop limit of 3% of 0.63 V a rail is
 shared as 0.5% inside a partition and 2.5% in the top.
+
+Test
+----
+
+The tester sets the mode with two pins. ``bist_en`` is a register of the
+memory-test controller, not a pin, and is 0 in every mode but bist.
+
+=========  =============  ===========  ==========================================  =================
+Mode       ``test_mode``  ``scan_en``  Clocks                                      Constraints
+=========  =============  ===========  ==========================================  =================
+func       0              0            ``clk`` 941 ps, ``ring_clk`` 4.0 ns,        ``LEVEL.func.sdc``
+                                       ``tck`` 20 ns, asynchronous
+shift      1              1            ``clk`` and ``ring_clk`` from one 200 MHz   ``LEVEL.shift.sdc``
+                                       source
+capture    1              0            as func                                     ``LEVEL.capture.sdc``
+bist       0              0            as func                                     ``LEVEL.bist.sdc``
+=========  =============  ===========  ==========================================  =================
+
+TAP
+~~~
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, which
+captures 0101. Test-Logic-Reset and ``trst_n`` select IDCODE. Registers
+shift least significant bit first, and ``tdo`` changes on the falling edge
+of ``tck``.
+
+=============  ======  ====  =======================================  ==========================
+Instruction    Code    Bits  Capture-DR                               Update-DR
+=============  ======  ====  =======================================  ==========================
+IDCODE         0001    32    0x1F0D0001                               --
+MBIST_CTRL     1000    1     the start request                        start request = bit 0
+MBIST_STATUS   1001    41    done, any fail and the 39 fail flags     --
+BYPASS         1111    1     0                                        --
+=============  ======  ====  =======================================  ==========================
+
+Every other code selects BYPASS.
+
+Memory test
+~~~~~~~~~~~
+
+The memory test runs March C- on all 39 macros at once. The tester holds
+``test_mode`` and ``scan_en`` at 0, runs ``clk`` at 941 ps with ``rst_n``
+released, and drives the TAP:
+
+1. Load MBIST_CTRL and shift in 0, then load it again and shift in 1. The
+   ``clk`` side starts only on a rising edge of the request that it has seen
+   low since its own reset.
+2. Wait about 2,600 ``clk`` cycles (2.8 us at 941 ps). Traffic stops, because
+   the controller holds the pipelines in reset.
+3. Load MBIST_STATUS and shift out 41 bits. Until bit 0 (done) is 1 the
+   other bits read 0, so the register can be polled.
+4. Write the thresholds again: the test destroys every memory.
+
+======  ===================================================================
+Bits    MBIST_STATUS
+======  ===================================================================
+0       done
+1       any fail
+2-10    ``u_part0`` macros 0 to 8
+11-19   ``u_part1`` macros 0 to 8
+20-28   ``u_part2`` macros 0 to 8
+29-37   ``u_part3`` macros 0 to 8
+38      threshold memory (``u_thr_ram``)
+39      state memory (``u_state_ram``)
+40      event log memory (``u_log_ram``)
+======  ===================================================================
+
+In a partition, macros 0 to 7 are the thumbnail banks and macro 8 the
+region memory. A fail bit is 1 when its macro failed.
+
+Scan
+~~~~
+
+The synchronized resets are replaced by the raw pins in ``test_mode``, so
+the tester controls ``rst_n`` and ``ring_rst_n`` directly. The synchronizer
+flops and the TAP are not scanned. Hold ``trst_n`` low during scan test, so
+that the TAP keeps the start request at 0. In ``test_mode`` every SRAM
+wrapper returns a register of the macro's inputs instead of the macro's
+output, so capture observes the logic in front of each macro, the thumbnail
+merge among it.
+
+A pattern runs as follows:
+
+1. Hold ``test_mode`` at 1 for the whole test.
+2. Shift with ``scan_en`` at 1, ``clk`` and ``ring_clk`` pulsing together at
+   200 MHz. ``scan_in`` and ``scan_en`` may change up to 2.5 ns after a
+   rising edge of ``clk``, and ``scan_out`` is valid from 2.5 ns after the
+   edge until the next.
+3. After the last shift edge, set ``scan_en`` to 0 and let one 5 ns cycle
+   pass, because ``scan_en`` is timed only at the shift clock. Then give the
+   capture pulses on ``clk`` 941 ps apart (``ring_clk`` 4.0 ns apart).
+4. Set ``scan_en`` to 1 again, let one 5 ns cycle pass, and shift the
+   response out while the next pattern shifts in.
+
+There are 40 chains, each running from ``scan_in[i]`` to ``scan_out[i]``:
+first a segment of the top's flops, then a lockup latch, then chain
+``i mod 10`` of partition ``i / 10``. Every stage inverts, because the scan
+flop has only an inverted output. The chain order, flop by flop, is written
+by the flow to ``build/pfd_top/scan_chains.tsv`` and
+``build/pfd_part/scan_chains.tsv``. The table below is written from the
+final databases by ``make doc-chains``.
+
+.. include:: scan_chains.rst
