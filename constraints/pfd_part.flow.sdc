@@ -23,6 +23,12 @@ set_timing_derate -late -cell_delay 1.10 $sram_masters
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# FANOUT
+# The flow alone limits fanout, so that repair builds trees for wide nets. Routed, a 65-load net of
+# the BIST select tree had 29 fF of wire and 360 ps of slew at its far loads at FF, where repair at
+# global route had seen it within the limit. The sign-off constraints set no fanout limit.
+set_max_fanout 16 [current_design]
+
 # PORT BUDGETS
 # Both sides of every port are registered, and the top keeps 60% of the period for its side.
 source /opt/signoff/sdc.tcl

@@ -27,6 +27,11 @@ set_timing_derate -late -cell_delay 1.10 $sram_masters
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# FANOUT
+# The flow alone limits fanout, so that repair builds trees for wide nets, whose long wires gave
+# the routed partition most of its slew misses. The sign-off constraints set no fanout limit.
+set_max_fanout 16 [current_design]
+
 # PORT BUDGETS
 # Each figure is the time taken outside the die, counted from the mean clock arrival at the registers.
 source /opt/signoff/sdc.tcl

@@ -4,7 +4,9 @@ set platform $::env(PLATFORM_DIR)
 set corner $::env(CORNER)
 foreach vt {L R SL} {
   foreach group {INVBUF SIMPLE AO OA SEQ} {
-    set files [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_2*.lib*]
+    # The kit holds SIMPLE RVT FF under two dates, one a link to the other: the earlier name is taken,
+    # as the sign-off command does.
+    set files [lsort [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_2*.lib*]]
     if {![llength $files]} { error "no $group ${vt}VT library for corner $corner" }
     read_liberty [lindex $files 0]
   }

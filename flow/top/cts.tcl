@@ -36,7 +36,10 @@ set taps [build_clock_trunk 450 50.0]
 # with the builder's own limits a leaf net of tap 8 in the first routed top ran 68 ps of wire to
 # its farthest register, which saw 229 ps of clock-pin slew at SS. No dummy loads: with two
 # corners loaded the builder picks a dummy cell from the fast library, finds no physical master
-# for it and stops (CTS-0118).
+# for it and stops (CTS-0118). The builder's obstruction avoidance is off: it took the partitions
+# and the spine SRAMs as one blockage across the spine, and moved the second routed top's tap 8
+# buffers from the alarm unit to the east edge of the die, 110 um from their registers, which saw
+# 183 ps of clock-pin slew. The taps lie in the spine, so legalization keeps the buffers there.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set roots [lmap net $taps {$net getName}]
 foreach port {ring_clk tck} {
@@ -44,7 +47,7 @@ foreach port {ring_clk tck} {
 }
 clock_tree_synthesis -clk_nets $roots -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_max_diameter 15 -sink_clustering_size 12 \
-  -repair_clock_nets -dont_use_dummy_load
+  -repair_clock_nets -dont_use_dummy_load -no_obstruction_aware
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
