@@ -14,7 +14,7 @@ TOP := $(BUILD)/pfd_top
 
 export THREADS PLATFORM_DIR PYTHON_EXE
 
-.PHONY: all part top part-synth part-floorplan part-pdn part-place part-report part-cts part-route part-final \
+.PHONY: all part top part-synth part-floorplan part-pdn part-place part-report part-cts part-route part-eco part-final \
 	part-views top-synth clean-part clean-top FORCE
 .DELETE_ON_ERROR:
 
@@ -57,6 +57,7 @@ part-place: $(PART)/3_place.odb
 part-report: $(PART)/3_place.timing.rpt
 part-cts: $(PART)/4_cts.odb
 part-route: $(PART)/5_route.odb
+part-eco: $(PART)/5_2_eco.odb
 part-final: $(PART)/6_final.gds
 part-views: $(PART_VIEWS)
 
@@ -95,7 +96,14 @@ $(PART)/5_route.odb: $(PART)/route.inputs
 	THREADS=$(ROUTE_THREADS) OUT_DIR=$(PART) SDC_FILE=$(PART_SDC) \
 	  $(OPENROAD) -no_init -threads $(ROUTE_THREADS) -exit -log $(PART)/logs/5_route.log flow/part/route.tcl
 
-$(PART)/final.inputs: $(PART)/5_route.odb flow/part/finish.tcl flow/part/checks.tcl $(PART_CORNERS) $(PART_COMMON)
+# The ECO repairs slew, capacitance, setup and hold on the extracted routed block and routes again
+# only the nets that it changed.
+$(PART)/eco.inputs: $(PART)/5_route.odb flow/part/eco.tcl flow/part/eco_nets.tcl flow/part/checks.tcl $(PART_CORNERS) $(PART_COMMON)
+$(PART)/5_2_eco.odb: $(PART)/eco.inputs
+	THREADS=$(THREADS) ROUTE_THREADS=$(ROUTE_THREADS) OUT_DIR=$(PART) SDC_FILE=$(PART_SDC) \
+	  $(RUN_OPENROAD) -log $(PART)/logs/5_2_eco.log flow/part/eco.tcl
+
+$(PART)/final.inputs: $(PART)/5_2_eco.odb flow/part/finish.tcl flow/part/checks.tcl $(PART_CORNERS) $(PART_COMMON)
 $(PART)/6_final.odb $(PART)/6_final.def $(PART)/6_final.v $(PART)/6_final.spef &: $(PART)/final.inputs
 	OUT_DIR=$(PART) SDC_FILE=$(PART_SDC) $(RUN_OPENROAD) -log $(PART)/logs/6_final.log flow/part/finish.tcl
 

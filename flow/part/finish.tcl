@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] reports.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 
-read_db $out/5_route.odb
+read_db $out/5_2_eco.odb
 
 # FILL
 # Plain fillers only, in each Vt so that every gap can match its neighbours' implant. They carry

@@ -26,10 +26,10 @@ repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 45
 
 # Setup repair clones and resizes gates, which left 77 pins over the slew limit at FF in the third
-# pass, so slew is repaired once more. Hold keeps 20 ps, because routing took 8.5 ps of the 10 ps
-# margin there and the block's hold reads a few ps worse in flat timing at the top.
+# pass, so slew is repaired once more. What routing then adds to slew and hold is repaired by the
+# ECO on extracted parasitics below; a hold margin of 20 ps here put 1,831 hold buffers in.
 repair_design -slew_margin 20 -cap_margin 10
-repair_timing -hold -hold_margin 20
+repair_timing -hold -hold_margin 10
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0
@@ -59,3 +59,4 @@ check_supplies
 
 write_db $out/5_route.odb
 stop_on_failures
+

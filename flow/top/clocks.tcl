@@ -136,6 +136,12 @@ set branch_master BUFx12_ASAP7_75t_L
 set delay_master INVx4_ASAP7_75t_L
 set repeater_spacing 75.0
 
+# Tap branches take a buffer every 30 um. At 75 um the west pin slices' branch was mostly wire,
+# whose delay is the same at SS and FF, while the central taps' branches were mostly cells: the
+# pin slices were clocked 27 ps before the mean at SS and 27 ps after it at FF, so their input
+# paths took hold buffers that the 470 ps budget could not carry at SS.
+set tap_spacing 30.0
+
 proc clock_buffer {master name net_name x y input} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master]
@@ -188,7 +194,7 @@ proc spine_centre {} {
 # Spine registers are cut into stretches along x of about tap_size sinks, none wider than
 # tap_width um. Returns the tap nets.
 proc build_clock_trunk {tap_size tap_width} {
-  global trunk_master branch_master repeater_spacing part_cell
+  global trunk_master branch_master repeater_spacing tap_spacing part_cell
   set block [ord::get_db_block]
   set port [$block findBTerm clk]
   set root [$port getNet]
@@ -246,7 +252,7 @@ proc build_clock_trunk {tap_size tap_width} {
     lappend points $x
     set longest [expr {max($longest, abs($x - $centre_x))}]
   }
-  set count [expr {max(1, int(ceil(double($longest) / $spacing)))}]
+  set count [expr {max(1, int(ceil(double($longest) / [um $tap_spacing])))}]
   set spine_net [clock_buffer $branch_master clkbuf_spine_root clk_spine_root $centre_x $centre_y $centre_net]
   set taps {}
   foreach group $groups x $points {
@@ -453,8 +459,10 @@ proc balance_clock_groups {heads spine_head rounds} {
     puts [format "Clock: a delay stage is %s ps" [join [lmap corner $corners {format "%.1f at %s" [dict get $stage $corner] $corner}] {, }]]
   }
   set total 0
+  if {![info exists ::clock_delay_chains]} { set ::clock_delay_chains {} }
   dict for {name chain} $::clock_delay_chains { incr total [llength $chain] }
-  puts "Clock: $total delay inverters, [llength [dict get $::clock_delay_chains spine]] of them in front of every tap"
+  set shared [expr {[dict exists $::clock_delay_chains spine] ? [llength [dict get $::clock_delay_chains spine]] : 0}]
+  puts "Clock: $total delay inverters, $shared of them in front of every tap"
 }
 
 # PLACED ABSTRACT

@@ -5,7 +5,7 @@ source [file dirname [info script]]/clocks.tcl
 source [file dirname [info script]]/../part/checks.tcl
 source [file dirname [info script]]/../part/reports.tcl
 
-read_db $out/5_route.odb
+read_db $out/5_2_eco.odb
 read_corners
 
 # FILL

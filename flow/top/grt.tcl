@@ -31,10 +31,11 @@ repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 5
 
 # Setup repair clones and resizes gates, which leaves slew misses of its own, so slew is repaired
-# once more before hold. Hold keeps 20 ps: the route after repair moves wires, and the first
-# routed top lost 23 ps of hold at FF between this repair and extraction.
+# once more before hold. Hold keeps 10 ps: what routing takes beyond that is repaired by the ECO
+# on extracted parasitics, since the 20 ps kept in the second pass put hold buffers on the pixel
+# inputs that cost their setup at SS.
 repair_design -slew_margin 20 -cap_margin 10
-repair_timing -hold -hold_margin 20
+repair_timing -hold -hold_margin 10
 restore_sequential_vt
 detailed_placement
 global_route -congestion_report_file $out/reports/5_1_congestion_repair.rpt

@@ -20,7 +20,7 @@ TOP_RUN = OUT_DIR=$(TOP) PART_DIR=$(PART) PART_LEF=$(PART_LEF) PART_LIB=$(PART_L
   QT_QPA_PLATFORM=offscreen $(RUN_OPENROAD)
 CHECK_FLOORPLAN = $(OPENROAD) -python -no_init -exit scripts/check_floorplan.py
 
-.PHONY: part-abstract top-floorplan top-pdn top-place top-cts top-grt top-route top-final \
+.PHONY: part-abstract top-floorplan top-pdn top-place top-cts top-grt top-route top-eco top-final \
 	check-floorplan check-floorplan-part check-floorplan-selftest
 
 # PARTITION VIEWS
@@ -75,7 +75,15 @@ $(TOP)/route.inputs: $(TOP)/5_1_grt.odb flow/top/route.tcl flow/part/checks.tcl 
 $(TOP)/5_route.odb: $(TOP)/route.inputs
 	$(TOP_STAGE_RUN) -log $(TOP)/logs/5_route.log flow/top/route.tcl
 
-$(TOP)/final.inputs: $(TOP)/5_route.odb flow/top/finish.tcl $(TOP_STAGE)
+# The ECO repairs slew, capacitance, setup and hold on the extracted routed top and routes again
+# only the nets that it changed, with the nets at the partitions' pins and the ports.
+top-eco: $(TOP)/5_2_eco.odb
+
+$(TOP)/eco.inputs: $(TOP)/5_route.odb flow/top/eco.tcl flow/part/eco_nets.tcl $(TOP_STAGE)
+$(TOP)/5_2_eco.odb: $(TOP)/eco.inputs
+	$(TOP_STAGE_RUN) -log $(TOP)/logs/5_2_eco.log flow/top/eco.tcl
+
+$(TOP)/final.inputs: $(TOP)/5_2_eco.odb flow/top/finish.tcl $(TOP_STAGE)
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef &: $(TOP)/final.inputs
 	$(TOP_STAGE_RUN) -log $(TOP)/logs/6_final.log flow/top/finish.tcl
 

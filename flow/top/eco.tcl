@@ -1,0 +1,73 @@
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/scan.tcl
+source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/clocks.tcl
+source [file dirname [info script]]/../part/checks.tcl
+source [file dirname [info script]]/../part/reports.tcl
+source [file dirname [info script]]/../part/eco_nets.tcl
+
+# The router reads the routed top from the database. Nets that keep their wires count as routed,
+# and its first three passes route only the nets whose wires were removed below.
+read_db $out/5_route.odb
+read_corners
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+restrict_cells
+set_parasitics
+
+# EXTRACTED PARASITICS
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/5_2_eco.before.spef
+foreach corner $corners {
+  read_spef -corner $corner $out/5_2_eco.before.spef
+}
+model_part_clock_pins
+report_corners "routed, before the ECO"
+report_check_types -max_slew -max_capacitance -violators
+
+set before [cell_state]
+set wires_before [wire_lengths]
+
+# REPAIR
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 5
+repair_timing -setup -setup_margin 5 -skip_gate_cloning
+repair_timing -hold -hold_margin 5
+restore_sequential_vt
+place_changed_cells $before
+
+# ROUTING OF THE CHANGED NETS
+# Nets on a partition's pins or on the top's ports are routed again as well: read back from the
+# database, their wires fail the router's connectivity check at the end of the pass (a first ECO
+# stopped there on pix0_tdata[12] and on the partitions' host and fail nets).
+set touched [changed_nets $before]
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+  set edge [expr {[llength [$net getBTerms]] > 0}]
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq $part_cell} { set edge 1 }
+  }
+  if {$edge && $net ni $touched} { lappend touched $net }
+}
+foreach net $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "ECO: [llength [changed_cells $before]] cells new, resized or moved; [llength $touched] nets unrouted"
+global_route -end_incremental
+global_connect
+set_thread_count $::env(ROUTE_THREADS)
+detailed_route -output_drc $out/reports/5_2_eco_drc.rpt -verbose 1
+set_thread_count $::env(THREADS)
+report_rerouted_nets $wires_before [llength $touched]
+check_route_drc $out/reports/5_2_eco_drc.rpt
+
+# CHECKS
+check_legal_placement
+check_supplies
+write_db $out/5_2_eco.odb
+stop_on_failures
