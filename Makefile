@@ -159,7 +159,9 @@ signoff: views
 	-signoff run signoff/pfd_part_bist.toml --only power,ir --out $(BUILD)/signoff/pfd_part_bist; \
 	  echo $$? > $(BUILD)/signoff/pfd_part_bist.rc
 	-signoff run signoff/pfd_top.toml --out $(BUILD)/signoff/pfd_top; echo $$? > $(BUILD)/signoff/pfd_top.rc
+	-signoff run signoff/pfd_top_bist.toml --only power,ir --out $(BUILD)/signoff/pfd_top_bist; \
+	  echo $$? > $(BUILD)/signoff/pfd_top_bist.rc
 	-$(MAKE) --no-print-directory checks; echo $$? > $(BUILD)/checks.rc
 	@fail=0; for rc in $(BUILD)/signoff/pfd_part.rc $(BUILD)/signoff/pfd_part_bist.rc $(BUILD)/signoff/pfd_top.rc \
-	  $(BUILD)/checks.rc; do \
+	  $(BUILD)/signoff/pfd_top_bist.rc $(BUILD)/checks.rc; do \
 	  test "$$(cat $$rc)" = 0 || { echo "signoff: $$rc is $$(cat $$rc)"; fail=1; }; done; exit $$fail
