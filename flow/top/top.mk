@@ -20,7 +20,7 @@ TOP_RUN = OUT_DIR=$(TOP) PART_DIR=$(PART) PART_LEF=$(PART_LEF) PART_LIB=$(PART_L
   QT_QPA_PLATFORM=offscreen $(RUN_OPENROAD)
 CHECK_FLOORPLAN = $(OPENROAD) -python -no_init -exit scripts/check_floorplan.py
 
-.PHONY: part-abstract top-floorplan top-pdn top-place top-cts top-grt top-route top-eco top-final \
+.PHONY: part-abstract top-floorplan top-pdn top-place top-cts top-grt top-route top-eco top-final top-picture \
 	check-floorplan check-floorplan-part check-floorplan-selftest
 
 # PARTITION VIEWS
@@ -93,6 +93,13 @@ $(TOP)/6_final.gds: $(TOP)/gds.inputs
 	$(KLAYOUT) -zz -r flow/top/stream.py -rd platform=$(PLATFORM_DIR) -rd top=pfd_top \
 	  -rd def_file=$(TOP)/6_final.def -rd part_lef=$(PART)/pfd_part.lef -rd part_gds=$(PART)/6_final.gds \
 	  -rd gds_file=$@ > $(TOP)/logs/6_final_gds.log 2>&1 || { tail -20 $(TOP)/logs/6_final_gds.log; exit 1; }
+
+# PICTURE OF THE ROUTED TOP
+# The README's picture is a copy of this one.
+top-picture: $(TOP)/6_final.png
+
+$(TOP)/6_final.png: $(TOP)/6_final.odb flow/top/picture.tcl
+	$(TOP_RUN) -log $(TOP)/logs/6_final_picture.log flow/top/picture.tcl
 
 # FLOORPLAN CHECK
 # A database that is missing fails the check, so nothing here builds one.

@@ -1,0 +1,7 @@
+source [file dirname [info script]]/setup.tcl
+
+# ROUTED TOP PICTURE
+# Signal routing, cells and macros without the power grid, which would hide everything below M7.
+read_db $out/6_final.odb
+save_image -width 1400 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Blockages/Routing false} $out/6_final.png
