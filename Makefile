@@ -98,7 +98,12 @@ $(PART)/5_route.odb: $(PART)/route.inputs
 
 # The ECO repairs slew, capacitance, setup and hold on the extracted routed block and routes again
 # only the nets that it changed.
-$(PART)/eco.inputs: $(PART)/5_route.odb flow/part/eco.tcl flow/part/eco_nets.tcl flow/part/checks.tcl $(PART_CORNERS) $(PART_COMMON)
+$(PART)/extract.inputs: $(PART)/5_route.odb flow/part/extract.tcl $(PART_CORNERS) $(PART_COMMON)
+$(PART)/5_route.spef: $(PART)/extract.inputs
+	OUT_DIR=$(PART) SDC_FILE=$(PART_SDC) $(RUN_OPENROAD) -log $(PART)/logs/5_route_extract.log flow/part/extract.tcl
+
+$(PART)/eco.inputs: $(PART)/5_route.odb $(PART)/5_route.spef flow/part/eco.tcl flow/part/eco_nets.tcl flow/part/checks.tcl \
+  $(PART_CORNERS) $(PART_COMMON)
 $(PART)/5_2_eco.odb: $(PART)/eco.inputs
 	THREADS=$(THREADS) ROUTE_THREADS=$(ROUTE_THREADS) OUT_DIR=$(PART) SDC_FILE=$(PART_SDC) \
 	  $(RUN_OPENROAD) -log $(PART)/logs/5_2_eco.log flow/part/eco.tcl

@@ -15,12 +15,9 @@ set_parasitics
 
 # EXTRACTED PARASITICS
 # Repair at global route cannot see what the routed wires add, so the last slew, capacitance,
-# setup and hold misses are repaired here on the extraction that the finishing stage also makes.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/5_2_eco.before.spef
+# setup and hold misses are repaired here on the routed block's extraction.
 foreach corner $corners {
-  read_spef -corner $corner $out/5_2_eco.before.spef
+  read_spef -corner $corner $out/5_route.spef
 }
 report_corners "routed, before the ECO"
 report_check_types -max_slew -max_capacitance -violators

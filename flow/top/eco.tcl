@@ -17,11 +17,8 @@ restrict_cells
 set_parasitics
 
 # EXTRACTED PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/5_2_eco.before.spef
 foreach corner $corners {
-  read_spef -corner $corner $out/5_2_eco.before.spef
+  read_spef -corner $corner $out/5_route.spef
 }
 model_part_clock_pins
 report_corners "routed, before the ECO"

@@ -79,7 +79,11 @@ $(TOP)/5_route.odb: $(TOP)/route.inputs
 # only the nets that it changed, with the nets at the partitions' pins and the ports.
 top-eco: $(TOP)/5_2_eco.odb
 
-$(TOP)/eco.inputs: $(TOP)/5_route.odb flow/top/eco.tcl flow/part/eco_nets.tcl $(TOP_STAGE)
+$(TOP)/extract.inputs: $(TOP)/5_route.odb flow/top/extract.tcl $(TOP_COMMON)
+$(TOP)/5_route.spef: $(TOP)/extract.inputs
+	$(TOP_RUN) -log $(TOP)/logs/5_route_extract.log flow/top/extract.tcl
+
+$(TOP)/eco.inputs: $(TOP)/5_route.odb $(TOP)/5_route.spef flow/top/eco.tcl flow/part/eco_nets.tcl $(TOP_STAGE)
 $(TOP)/5_2_eco.odb: $(TOP)/eco.inputs
 	$(TOP_STAGE_RUN) -log $(TOP)/logs/5_2_eco.log flow/top/eco.tcl
 
