@@ -37,19 +37,7 @@ restore_sequential_vt
 place_changed_cells $before
 
 # ROUTING OF THE CHANGED NETS
-# Nets on a partition's pins or on the top's ports are routed again as well: read back from the
-# database, their wires fail the router's connectivity check at the end of the pass (a first ECO
-# stopped there on pix0_tdata[12] and on the partitions' host and fail nets).
 set touched [changed_nets $before]
-set block [ord::get_db_block]
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND CLOCK}} continue
-  set edge [expr {[llength [$net getBTerms]] > 0}]
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] getName] eq $part_cell} { set edge 1 }
-  }
-  if {$edge && $net ni $touched} { lappend touched $net }
-}
 foreach net $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }

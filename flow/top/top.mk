@@ -76,7 +76,7 @@ $(TOP)/5_route.odb: $(TOP)/route.inputs
 	$(TOP_STAGE_RUN) -log $(TOP)/logs/5_route.log flow/top/route.tcl
 
 # The ECO repairs slew, capacitance, setup and hold on the extracted routed top and routes again
-# only the nets that it changed, with the nets at the partitions' pins and the ports.
+# only the nets that it changed.
 top-eco: $(TOP)/5_2_eco.odb
 
 $(TOP)/extract.inputs: $(TOP)/5_route.odb flow/top/extract.tcl $(TOP_COMMON)
