@@ -5,6 +5,7 @@ read_db $out/2_2_pdn.odb
 read_slow_corner $top_macros
 read_liberty $part_lib
 read_sdc $::env(SDC_FILE)
+restrict_cells
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M2-M7
 

@@ -153,3 +153,10 @@ proc report_ir_drop {tag} {
   }
   close $report
 }
+
+# CELLS
+# No SLVT flop, latch, clock gate or clock buffer, and no cell without a scan twin.
+proc restrict_cells {} {
+  set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */DFFHQx4* */DFFLQ* */DHL*}]
+  set_dont_use [get_lib_cells {*/DFF*_SL */SDF*_SL */ICG*_SL */DLL*_SL}]
+}
