@@ -82,6 +82,15 @@ if {$macro_width > $width} {
   set width $macro_width
 }
 set width [snap $width 0.432]
+
+# The outline is held to the one of the RTL freeze, which the die-area goal of 18,300 um2 binds. A
+# later synthesis of the same RTL came out 16 um2 larger, which moved the width from the area up one
+# 0.432 um step to 212.11 um and the die to 18,326 um2.
+set frozen_width 211.68
+if {$width != $frozen_width} {
+  puts [format "Floorplan: width from the area %.2f um, the frozen %.2f um is kept" $width $frozen_width]
+  set width $frozen_width
+}
 puts [format "Floorplan: cells %.0f um2, macros %.0f um2, taps about %.0f um2, core %.2f x %.2f um" \
   $cell_area $macro_area $tap_area $width $height]
 
