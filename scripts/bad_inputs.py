@@ -11,7 +11,7 @@ from gatesim import read_ports  # noqa: E402
 
 PARSER = argparse.ArgumentParser(description="Copies of the design with one known fault, for the checks' self-tests.")
 PARSER.add_argument("fault", choices=["slvt", "hold-buffers", "utilization", "broken-chain", "scrambled-chains",
-                                      "skipped-flop", "unreset-output", "stuck-macro"])
+                                      "skipped-flop", "unreset-output", "stuck-macro", "stuck-merge"])
 PARSER.add_argument("source", help="database or netlist to copy")
 PARSER.add_argument("output")
 PARSER.add_argument("--chains", help="chain order (scan_chains.tsv)")
@@ -22,6 +22,8 @@ PARSER.add_argument("--port", default="evt_valid")
 PARSER.add_argument("--instance", default="u_thr_ram/u_macro")
 PARSER.add_argument("--model", default="macros/fakeram7_128x64.sv")
 PARSER.add_argument("--bit", type=int, default=5)
+PARSER.add_argument("--bank", type=int, default=3)
+PARSER.add_argument("--value", type=int, choices=[0, 1], default=0)
 ARGS = PARSER.parse_args()
 
 
@@ -208,5 +210,64 @@ def stuck_macro():
     print(f"bad input: {ARGS.instance} has bit {ARGS.bit} stuck at 1 in {ARGS.output}")
 
 
+def stuck_merge():
+    """One bit of a thumbnail bank's merged write data is stuck, at the gate whose output reaches both the
+    macro's wd_in and the observe register and that takes the old word."""
+    with open(ARGS.source) as handle:
+        text = handle.read()
+    statement = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
+    drivers, cells = {}, {}
+    for match in statement.finditer(text):
+        cell, name, body = match.group(1), match.group(2).lstrip("\\"), match.group(3)
+        if cell in ("module", "input", "output", "wire", "assign", "inout"):
+            continue
+        pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(([^(){}]*)\)", body)}
+        cells[name] = (cell, pins, match)
+        for pin in ("Y", "QN", "Q", "CON", "SN"):
+            if pin in pins:
+                drivers[pins[pin]] = name
+    bank = f"u_thumb_ram{ARGS.bank}"
+    macro = next((name for name in cells if name.endswith(f"{bank}/u_macro")), None)
+    observe = next((name for name in cells if name.endswith(f"{bank}/observe_reg[{ARGS.bit}]")), None)
+    if macro is None or observe is None:
+        sys.exit(f"bad input: no macro or observe_reg[{ARGS.bit}] of {bank} in {ARGS.source}")
+    write_data = re.search(r"\.wd_in\(\{(.*?)\}\)", cells[macro][2].group(3), re.S)
+    if write_data is None:
+        sys.exit(f"bad input: wd_in of {macro} is no concatenation")
+    wd_nets = [net.strip() for net in write_data.group(1).split(",")]
+    wd_net = wd_nets[len(wd_nets) - 1 - ARGS.bit]
+
+    def cone(net, depth):
+        """Nets in the fan-in of net, nearest first, through combinational cells only."""
+        found, frontier = [net], [net]
+        for _ in range(depth):
+            following = []
+            for item in frontier:
+                cell, pins, _ = cells.get(drivers.get(item), ("", {}, None))
+                if not cell or re.match(r"(SDF|DFF|DLL|DHL|ICG)", cell):
+                    continue
+                following += [source for pin, source in pins.items() if pin != "Y" and source not in found]
+            found += following
+            frontier = following
+        return found
+
+    old_word = cells[observe][1]["QN"]
+    observe_cone = cone(cells[observe][1]["D"], 6)
+    merge = next((net for net in cone(wd_net, 6) if net in observe_cone and net in drivers
+                  and old_word in cone(net, 4) and net != old_word), None)
+    if merge is None:
+        sys.exit(f"bad input: no common gate in front of wd_in[{ARGS.bit}] and {observe}")
+    gate = cells[drivers[merge]][2]
+    body = re.sub(rf"\.Y\(\s*{re.escape(merge)}\s*\)", ".Y(stuck_merge_open)", gate.group(0))
+    text = text[:gate.start()] + "\n  wire stuck_merge_open;" + body + text[gate.end():]
+    tie = f"  assign {merge} = 1'b{ARGS.value};\n"
+    text = re.sub(r"^\s*endmodule", lambda end: tie + end.group(0), text, count=1, flags=re.M)
+    with open(ARGS.output, "w") as handle:
+        handle.write(text)
+    print(f"bad input: {merge} ({drivers[merge]}), merged bit {ARGS.bit} of {bank}, stuck at {ARGS.value} in "
+          f"{ARGS.output}")
+
+
 {"slvt": slvt, "hold-buffers": hold_buffers, "utilization": utilization, "broken-chain": broken_chain,
- "scrambled-chains": scrambled_chains, "skipped-flop": skipped_flop, "unreset-output": unreset_output, "stuck-macro": stuck_macro}[ARGS.fault]()
+ "scrambled-chains": scrambled_chains, "skipped-flop": skipped_flop, "unreset-output": unreset_output, "stuck-macro": stuck_macro,
+ "stuck-merge": stuck_merge}[ARGS.fault]()

@@ -31,8 +31,8 @@ TOP_NETLIST ?= $(CHECK_DIR)/pfd_top.v
 NETLISTS = $(PART_NETLIST) $(TOP_NETLIST)
 endif
 
-CHECK_TARGETS = check-scan-flush check-bist-sim check-reset-x check-flat-timing check-skew check-slvt \
-	check-hold-buffers check-utilization check-chains check-scan-wirelength
+CHECK_TARGETS = check-scan-flush check-scan-capture check-bist-sim check-reset-x check-flat-timing check-skew \
+	check-slvt check-hold-buffers check-utilization check-chains check-scan-wirelength
 SELFTEST_TARGETS = $(addsuffix -selftest,$(CHECK_TARGETS))
 
 .PHONY: checks checks-selftest $(CHECK_TARGETS) $(SELFTEST_TARGETS)
@@ -66,6 +66,20 @@ check-scan-flush: $(NETLISTS)
 	$(PYTHON_EXE) scripts/scan_flush.py --top pfd_top --netlist $(TOP_NETLIST) --netlist $(PART_NETLIST) \
 	  --chains $(TOP_ORDER) --part-chains $(PART_ORDER) --chain-count 40 \
 	  $(addprefix --macro-model ,$(MACRO_MODELS)) --out $(CHECK_DIR)/scan_flush_top || status=1; \
+	exit $$status
+
+# The captured bits are compared with the synthesized netlists, which hold the same registers unstitched.
+PART_REFERENCE ?= $(PART)/1_synth.v
+TOP_REFERENCE ?= $(TOP)/1_synth.v
+
+check-scan-capture: $(NETLISTS)
+	@status=0; \
+	$(PYTHON_EXE) scripts/scan_capture.py --top pfd_part --netlist $(PART_NETLIST) --reference $(PART_REFERENCE) \
+	  --chains $(PART_ORDER) --chain-count 10 $(addprefix --macro-model ,$(MACRO_MODELS)) \
+	  --out $(CHECK_DIR)/scan_capture_part || status=1; \
+	$(PYTHON_EXE) scripts/scan_capture.py --top pfd_top --netlist $(TOP_NETLIST) --netlist $(PART_NETLIST) \
+	  --reference $(TOP_REFERENCE) --reference $(PART_REFERENCE) --chains $(TOP_ORDER) --part-chains $(PART_ORDER) \
+	  --chain-count 40 $(addprefix --macro-model ,$(MACRO_MODELS)) --out $(CHECK_DIR)/scan_capture_top || status=1; \
 	exit $$status
 
 check-bist-sim: $(NETLISTS)
@@ -118,6 +132,18 @@ check-scan-flush-selftest: $(NETLISTS)
 	  $(PYTHON_EXE) scripts/scan_flush.py --top pfd_part --netlist $(SELFTEST_DIR)/pfd_part.skipped.v \
 	  --chains $(PART_ORDER) --chain-count 10 $(addprefix --macro-model ,$(MACRO_MODELS)) \
 	  --out $(SELFTEST_DIR)/scan_flush
+
+# One merged bit of thumbnail bank 3 is stuck at 0 where it feeds both the macro and the observe register.
+# The merge pair that takes byte 5 from the mean drives that bit both ways, so one of its patterns shows it.
+check-scan-capture-selftest: $(NETLISTS)
+	@mkdir -p $(SELFTEST_DIR)
+	$(PYTHON_EXE) scripts/bad_inputs.py stuck-merge $(PART_NETLIST) $(SELFTEST_DIR)/pfd_part.stuck_merge.v \
+	  --bank 3 --bit 42 --value 0
+	$(EXPECT_FAIL) scan-capture '^FAIL capture pattern [0-9]+: u_update/u_thumb/u_thumb_ram3/observe_reg\[42\] ' \
+	  $(SELFTEST_DIR)/scan_capture.log \
+	  $(PYTHON_EXE) scripts/scan_capture.py --top pfd_part --netlist $(SELFTEST_DIR)/pfd_part.stuck_merge.v \
+	  --reference $(PART_REFERENCE) --chains $(PART_ORDER) --chain-count 10 $(addprefix --macro-model ,$(MACRO_MODELS)) \
+	  --out $(SELFTEST_DIR)/scan_capture
 
 # The threshold memory gets a model with one stored bit stuck at 1, and exactly its flag must fail.
 # The models' own +stuck_macro plusargs are not used, because their path match crashes Icarus.
