@@ -28,12 +28,11 @@ set before [cell_state]
 set wires_before [wire_lengths]
 
 # REPAIR
-# Wires are cut at 80 um. Across the spine the reset's path from rst_n to the pixel ready ports ran
-# two unbuffered wires of about 100 ps each at global route (rst_n to the reset synchronizer, and
-# the ready gate to the west port buffers), and missed its bound by 78 ps at SS.
+# No wire length limit: one of 80 um put 569 BUFx2 buffers on 514 long wires of the third top, and
+# the reset's path from rst_n to the pixel ready ports went from +12 ps before the ECO to -80 ps.
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 5 -max_wire_length 80
+repair_design -slew_margin 10 -cap_margin 5
 repair_timing -setup -setup_margin 5 -skip_gate_cloning
 repair_timing -hold -hold_margin 5
 restore_sequential_vt
