@@ -15,13 +15,15 @@ Run    What                                  Stage        WNS (ps)    TNS (ps)  
 09     top first route                       routed       +30.4       0         -12.5 ps  0          0      18,481 cells, die 104,598 um2
 10     partition third pass                  routed       +10.6       0         +1.5 ps   0          0      23,463 cells, 3,466 um2
 11     top second pass                       routed       -53.2       -1644     -0.3 ps   0          0      19,933 cells, 2,871 um2
+13     partition fourth pass, first build    sign-off     +32.2       0         +6.3 ps   0          0      die 18,326 um2 (goal 18,300)
+13     partition fourth pass                 signed off   +20.9       0         +8.1 ps   0          0      24,279 cells, 3,378 um2
+14     top third pass, ECO with 80 um wires  routed       -80.5       -412      +6.9 ps   0          0      19,152 cells
+14     top third pass                        routed       +12.0       0         +6.6 ps   0          0      18,556 cells, 2,761 um2
 =====  ====================================  ===========  ==========  ========  ========  =========  =====  =====================
 
 Timing is at SS with 5% OCV and 28 ps of setup uncertainty, with ideal
 clocks before the clock tree; hold is at SS before the tree and the worst
-of SS and FF after it. Routed figures are after extraction. Records:
-``01_first_synthesis.rst``, ``02_partition_placement.rst``,
-``03_bench_bringup.rst``, ``04_top_placement.rst``, ``05_mutants.rst``,
-``06_partition_first_pass.rst``, ``07_partition_second_pass.rst``,
-``08_top_clock_tree.rst``, ``09_top_first_route.rst``,
-``10_partition_third_pass.rst``, ``11_top_second_pass.rst``.
+of SS and FF after it. Routed figures are after extraction, and for the
+signed-off rows they are the sign-off command's. Each run has a record
+here, named by its number and title (run 12 covers the corner libraries
+and the top's wells and has no row).
