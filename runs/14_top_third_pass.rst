@@ -96,3 +96,28 @@ routed, ECO, extracted           +12.0 / 0        +15.9     +125.7       +6.6
   their wires and 15 were added.
 - 18,556 cells, 2,760.7 um2, SLVT 1.1%, hold buffers 2.42% of cell area
   (7.30% in the second pass).
+
+Static IR drop at the top
+-------------------------
+
+With the locked limits no longer naming a 256x128 macro at the top, the
+command's power and IR checks ran at the top for the first time. Each
+partition counts with the 55.78 mW of its own sign-off run, about
+3.05 W/mm2 over its outline with its macros, where the top's grid had been
+sized with the partitions at 1.6 W/mm2 (the flow's own analysis then read
+1.89% on VDD and 1.72% on VSS).
+
+.. code-block:: text
+
+   power_mw=246.92 (all-channel workload), 247.08 (memory test)
+   drop/VDD  2.185 % (at most 2.5), 15.3 mV at u_part0 (28.903, 181.873)
+   drop/VSS  3.0003 % (at most 2.5), 21 mV at u_part3 (242.36, 47.302)
+
+The memory-test workload gives the same drop within 0.1 mV, because the
+partitions, which dominate, count with their all-channel power in both
+runs (their own memory-test run draws 56.18 mW, 0.7% more). VSS misses
+the top's 2.5% share, worst at the west edge of the lower east partition
+(``u_part3``), and VDD passes with 0.3 points to spare. Where the VSS bumps
+stand against that point was not analysed. The grid was not changed in this pass: a denser M7 to M9 mesh over the
+partitions means building the top again from its grid, which did not fit
+in the time left. The miss stands in the pending list.

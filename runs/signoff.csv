@@ -13,15 +13,16 @@ pfd_part,synth_cells,20280
 pfd_part,timed_endpoints,32185
 pfd_part,wire_length_um,185377
 pfd_top,bench_cycles_per_tile,64
-pfd_top,cell_area_um2,2871.12
+pfd_top,cell_area_um2,2760.68
 pfd_top,core_area_um2,102753
 pfd_top,die_area_um2,104598
 pfd_top,excepted_endpoints,2286
 pfd_top,exceptions,71
-pfd_top,hold_slack_ns,-0.000294
+pfd_top,hold_slack_ns,0.006567
 pfd_top,max_delays_ns,29.941
 pfd_top,period_ns,0.941
-pfd_top,setup_slack_ns,-0.047449
+pfd_top,power_mw,246.906
+pfd_top,setup_slack_ns,0.012032
 pfd_top,synth_cells,14752
 pfd_top,timed_endpoints,28699
-pfd_top,wire_length_um,224631
+pfd_top,wire_length_um,221892
