@@ -121,3 +121,35 @@ the top's 2.5% share, worst at the west edge of the lower east partition
 stand against that point was not analysed. The grid was not changed in this pass: a denser M7 to M9 mesh over the
 partitions means building the top again from its grid, which did not fit
 in the time left. The miss stands in the pending list.
+
+Sign-off and own checks
+-----------------------
+
+``signoff run signoff/pfd_top.toml --record`` (29 min on 8 threads), after
+the partition's PASS: SIGNOFF OPEN, 28 checks passed, open ir (VSS above)
+and lvs (the wells row, 1,596 n-wells inside the partitions). A first run
+of this pass had found nothing failing under the rows for setup, hold,
+clock-pin slew, data slew and power, which were then taken out and the run
+repeated.
+
+===========  ==============  ==============  ==============
+Mode         SS setup/hold   TT setup/hold   FF setup/hold
+===========  ==============  ==============  ==============
+func         +14.7 / +29.5   +140.0 / +16.2  +189.7 / +6.6
+shift        +1688 / +17.2   +1766 / +14.8   +1812 / +6.6
+capture      +12.0 / +29.5   +84.4 / +16.2   +125.7 / +6.6
+bist         +14.7 / +29.5   +140.0 / +16.2  +189.7 / +6.6
+===========  ==============  ==============  ==============
+
+Clock: skew 80.3 ps and mean insertion 458.4 ps at SS, port registers
+within 19.7 ps of the mean, clock-pin slew at most 25.6 ps at TT.
+
+The own checks ran on the final databases in two make invocations, the
+scan flush and capture first and the rest beside the sign-off run (about
+an hour in all on 2 threads each): scan flush, scan capture (both levels),
+TAP-driven March C- on 39 macros, four-state reset, flat timing (every mode
+and corner, worst setup +4.7 ps at SS, worst hold +6.6 ps at FF), skew
+(44.8, 39.0 and 36.3 ps at SS, TT and FF), SLVT 2.91%, hold buffers 2.41%,
+utilization and chains pass. Scan wiring fails: 3.84% in the partition,
+6.09% in the top, 4.36% across the hierarchy. The check self-tests were not
+run again on these databases.
