@@ -45,8 +45,9 @@ clock arrival at the port registers.
 Blocks
 ------
 
-The figures are those of the final databases of runs 10 (partition) and 11
-(top).
+The figures were read from the final databases of the partition's third
+pass and the top's second (runs 10 and 11). The later passes (runs 13 and
+14) keep the same outlines, pins and power grid.
 
 =======================  ======================================  ==========================================
 Item                     ``pfd_part``                            ``pfd_top``

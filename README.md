@@ -55,7 +55,7 @@ final databases.
 | Clock-pin slew | sign-off, 60 ps at TT | partition 28.9 ps, top 25.6 ps | runs/13, runs/14 |
 | Scan chains | 40, longest at most 2% over the mean | 40 chains of 436-437 (+0.05%), 48 lockup latches; flush passes on the final netlists | `make check-chains`, `make check-scan-flush` |
 | Scan capture | at speed, every bit against the pre-layout netlist | passes at both levels (4 patterns, 3,584 and 17,471 bits), thumbnail merge seen in all 40 banks, 39 of 39 observe registers toggled | `make check-scan-capture` |
-| Scan wiring | under 3% of signal wire length | not met: 4.36% across the hierarchy (partition 3.84%, top 6.09%, routed) | `make check-scan-wirelength`, runs/10 |
+| Scan wiring | under 3% of signal wire length | not met: 4.36% across the hierarchy (partition 3.84%, top 6.09%, routed) | `make check-scan-wirelength`, runs/10, runs/14 |
 | Static IR drop | 3% a rail (0.5% partition, 2.5% top) | partition 0.229% VDD, 0.280% VSS (0.229% and 0.281% with the memory test as the workload); top 2.18% VDD, not met on VSS: 3.00% (both workloads, each partition at its own 55.78 mW) | runs/13, runs/14 |
 | March C- on every macro, TAP-driven | pass on the final netlist | passes on all 39 macros in gate simulation of the final netlists, and fails as it must with stuck bits | `make check-bist-sim` |
 | Bench mutants | 85% of 30, 70% of 20 in control | partition 100% and 85%; top 96.7% and 80% | runs/13, runs/14 |
