@@ -102,11 +102,15 @@ $(PART)/extract.inputs: $(PART)/5_route.odb flow/part/extract.tcl $(PART_CORNERS
 $(PART)/5_route.spef: $(PART)/extract.inputs
 	OUT_DIR=$(PART) SDC_FILE=$(PART_SDC) $(RUN_OPENROAD) -log $(PART)/logs/5_route_extract.log flow/part/extract.tcl
 
-$(PART)/eco.inputs: $(PART)/5_route.odb $(PART)/5_route.spef flow/part/eco.tcl flow/part/eco_nets.tcl flow/part/checks.tcl \
+# The nets whose wires the ECO changed, shape by shape.
+REROUTED_NETS = $(OPENROAD) -python -no_init -exit scripts/rerouted_nets.py
+
+$(PART)/eco.inputs: $(PART)/5_route.odb $(PART)/5_route.spef flow/part/eco.tcl flow/part/eco_nets.tcl flow/part/checks.tcl scripts/rerouted_nets.py \
   $(PART_CORNERS) $(PART_COMMON)
 $(PART)/5_2_eco.odb: $(PART)/eco.inputs
 	THREADS=$(THREADS) ROUTE_THREADS=$(ROUTE_THREADS) OUT_DIR=$(PART) SDC_FILE=$(PART_SDC) \
 	  $(RUN_OPENROAD) -log $(PART)/logs/5_2_eco.log flow/part/eco.tcl
+	$(REROUTED_NETS) $(PART)/5_route.odb $(PART)/5_2_eco.odb > $(PART)/logs/5_2_eco_rerouted.log && cat $(PART)/logs/5_2_eco_rerouted.log
 
 $(PART)/final.inputs: $(PART)/5_2_eco.odb flow/part/finish.tcl flow/part/checks.tcl $(PART_CORNERS) $(PART_COMMON)
 $(PART)/6_final.odb $(PART)/6_final.def $(PART)/6_final.v $(PART)/6_final.spef &: $(PART)/final.inputs
@@ -164,7 +168,7 @@ signoff: views
 	-signoff run signoff/pfd_part_bist.toml --only power,ir --out $(BUILD)/signoff/pfd_part_bist; \
 	  echo $$? > $(BUILD)/signoff/pfd_part_bist.rc
 	-signoff run signoff/pfd_top.toml --out $(BUILD)/signoff/pfd_top; echo $$? > $(BUILD)/signoff/pfd_top.rc
-	-signoff run signoff/pfd_top_bist.toml --only power,ir --out $(BUILD)/signoff/pfd_top_bist; \
+	-signoff run signoff/pfd_top_bist.toml -D part_run=pfd_part_bist --only power,ir --out $(BUILD)/signoff/pfd_top_bist; \
 	  echo $$? > $(BUILD)/signoff/pfd_top_bist.rc
 	-$(MAKE) --no-print-directory checks; echo $$? > $(BUILD)/checks.rc
 	@fail=0; for rc in $(BUILD)/signoff/pfd_part.rc $(BUILD)/signoff/pfd_part_bist.rc $(BUILD)/signoff/pfd_top.rc \

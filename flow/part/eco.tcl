@@ -23,7 +23,6 @@ report_corners "routed, before the ECO"
 report_check_types -max_slew -max_capacitance -violators
 
 set before [cell_state]
-set wires_before [wire_lengths]
 
 # REPAIR
 # Global routing is rebuilt first, so that repaired nets get routed estimates. The hold margin
@@ -46,7 +45,6 @@ puts "ECO: [llength [changed_cells $before]] cells new, resized or moved; [lleng
 global_route -end_incremental
 global_connect
 detailed_route -output_drc $out/5_2_eco_drc.rpt -verbose 1
-report_rerouted_nets $wires_before [llength $touched]
 check_route_drc $out/5_2_eco_drc.rpt
 
 # CHECKS

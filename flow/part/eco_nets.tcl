@@ -50,32 +50,6 @@ proc changed_nets {before} {
   return [dict values $nets]
 }
 
-# ROUTED NETS
-# The routed length of every signal net, to count the nets that the router changed.
-proc wire_lengths {} {
-  set lengths [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    dict set lengths [$net getName] [expr {$wire eq "NULL" ? -1 : [$wire getLength]}]
-  }
-  return $lengths
-}
-
-proc report_rerouted_nets {before unrouted} {
-  set after [wire_lengths]
-  set new 0
-  set changed 0
-  dict for {name length} $after {
-    if {![dict exists $before $name]} {
-      incr new
-    } elseif {[dict get $before $name] != $length} {
-      incr changed
-    }
-  }
-  puts "ECO: routing changed $changed of [dict size $before] nets and added $new; $unrouted were unrouted for it"
-}
-
 proc check_route_drc {report} {
   set violations 0
   if {[file exists $report]} {

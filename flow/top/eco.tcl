@@ -25,7 +25,6 @@ report_corners "routed, before the ECO"
 report_check_types -max_slew -max_capacitance -violators
 
 set before [cell_state]
-set wires_before [wire_lengths]
 
 # REPAIR
 # No wire length limit: one of 80 um put 569 BUFx2 buffers on 514 long wires of the third top, and
@@ -50,7 +49,6 @@ global_connect
 set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc $out/reports/5_2_eco_drc.rpt -verbose 1
 set_thread_count $::env(THREADS)
-report_rerouted_nets $wires_before [llength $touched]
 check_route_drc $out/reports/5_2_eco_drc.rpt
 
 # CHECKS
