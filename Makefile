@@ -131,6 +131,19 @@ $(PART_VIEWS) &: $(PART)/views.inputs
 	    $(RUN_OPENROAD) -log $(PART)/logs/views_$$corner.log flow/part/views.tcl || exit 1; \
 	done
 
+# PICTURES OF THE ROUTED LEVELS
+# doc/ holds copies of both, written by make doc-pictures.
+.PHONY: part-picture doc-pictures
+part-picture: $(PART)/6_final.png
+
+$(PART)/6_final.png: $(PART)/6_final.odb flow/part/picture.tcl
+	OUT_DIR=$(PART) SDC_FILE=$(PART_SDC) QT_QPA_PLATFORM=offscreen \
+	  $(RUN_OPENROAD) -log $(PART)/logs/6_final_picture.log flow/part/picture.tcl
+
+doc-pictures: $(PART)/6_final.png $(TOP)/6_final.png
+	cp $(PART)/6_final.png doc/pfd_part_routed.png
+	cp $(TOP)/6_final.png doc/pfd_top_routed.png
+
 clean-part:
 	rm -rf $(PART)
 

@@ -2,294 +2,438 @@
 # build/pfd_top/bumps.toml and committed from there. Do not edit by hand.
 [power]
 sources.VDD = [
-  ["M9", 36.190, 33.345],
-  ["M9", 36.190, 37.345],
-  ["M9", 36.190, 41.345],
-  ["M9", 36.190, 45.345],
-  ["M9", 26.190, 33.345],
-  ["M9", 26.190, 37.345],
-  ["M9", 26.190, 41.345],
-  ["M9", 26.190, 45.345],
-  ["M9", 36.190, 133.345],
-  ["M9", 36.190, 137.345],
-  ["M9", 36.190, 141.345],
-  ["M9", 36.190, 145.345],
-  ["M9", 26.190, 133.345],
-  ["M9", 26.190, 137.345],
-  ["M9", 26.190, 141.345],
-  ["M9", 26.190, 145.345],
-  ["M9", 86.190, 83.345],
-  ["M9", 86.190, 87.345],
-  ["M9", 86.190, 91.345],
-  ["M9", 86.190, 95.345],
-  ["M9", 76.190, 83.345],
-  ["M9", 76.190, 87.345],
-  ["M9", 76.190, 91.345],
-  ["M9", 76.190, 95.345],
-  ["M9", 86.190, 183.345],
-  ["M9", 86.190, 187.345],
-  ["M9", 86.190, 191.345],
-  ["M9", 86.190, 195.345],
-  ["M9", 76.190, 183.345],
-  ["M9", 76.190, 187.345],
-  ["M9", 76.190, 191.345],
-  ["M9", 76.190, 195.345],
-  ["M9", 136.190, 33.345],
-  ["M9", 136.190, 37.345],
-  ["M9", 136.190, 41.345],
-  ["M9", 136.190, 45.345],
-  ["M9", 126.190, 33.345],
-  ["M9", 126.190, 37.345],
-  ["M9", 126.190, 41.345],
-  ["M9", 126.190, 45.345],
-  ["M9", 136.190, 133.345],
-  ["M9", 136.190, 137.345],
-  ["M9", 136.190, 141.345],
-  ["M9", 136.190, 145.345],
-  ["M9", 126.190, 133.345],
-  ["M9", 126.190, 137.345],
-  ["M9", 126.190, 141.345],
-  ["M9", 126.190, 145.345],
-  ["M9", 186.190, 83.345],
-  ["M9", 186.190, 87.345],
-  ["M9", 186.190, 91.345],
-  ["M9", 186.190, 95.345],
-  ["M9", 176.190, 83.345],
-  ["M9", 176.190, 87.345],
-  ["M9", 176.190, 91.345],
-  ["M9", 176.190, 95.345],
-  ["M9", 186.190, 183.345],
-  ["M9", 186.190, 187.345],
-  ["M9", 186.190, 191.345],
-  ["M9", 186.190, 195.345],
-  ["M9", 176.190, 183.345],
-  ["M9", 176.190, 187.345],
-  ["M9", 176.190, 191.345],
-  ["M9", 176.190, 195.345],
-  ["M9", 236.190, 33.345],
-  ["M9", 236.190, 37.345],
-  ["M9", 236.190, 41.345],
-  ["M9", 236.190, 45.345],
-  ["M9", 226.190, 33.345],
-  ["M9", 226.190, 37.345],
-  ["M9", 226.190, 41.345],
-  ["M9", 226.190, 45.345],
-  ["M9", 236.190, 133.345],
-  ["M9", 236.190, 137.345],
-  ["M9", 236.190, 141.345],
-  ["M9", 236.190, 145.345],
-  ["M9", 226.190, 133.345],
-  ["M9", 226.190, 137.345],
-  ["M9", 226.190, 141.345],
-  ["M9", 226.190, 145.345],
-  ["M9", 286.190, 83.345],
-  ["M9", 286.190, 87.345],
-  ["M9", 286.190, 91.345],
-  ["M9", 286.190, 95.345],
-  ["M9", 276.190, 83.345],
-  ["M9", 276.190, 87.345],
-  ["M9", 276.190, 91.345],
-  ["M9", 276.190, 95.345],
-  ["M9", 286.190, 183.345],
-  ["M9", 286.190, 187.345],
-  ["M9", 286.190, 191.345],
-  ["M9", 286.190, 195.345],
-  ["M9", 276.190, 183.345],
-  ["M9", 276.190, 187.345],
-  ["M9", 276.190, 191.345],
-  ["M9", 276.190, 195.345],
-  ["M9", 336.190, 33.345],
-  ["M9", 336.190, 37.345],
-  ["M9", 336.190, 41.345],
-  ["M9", 336.190, 45.345],
-  ["M9", 326.190, 33.345],
-  ["M9", 326.190, 37.345],
-  ["M9", 326.190, 41.345],
-  ["M9", 326.190, 45.345],
-  ["M9", 336.190, 133.345],
-  ["M9", 336.190, 137.345],
-  ["M9", 336.190, 141.345],
-  ["M9", 336.190, 145.345],
-  ["M9", 326.190, 133.345],
-  ["M9", 326.190, 137.345],
-  ["M9", 326.190, 141.345],
-  ["M9", 326.190, 145.345],
-  ["M9", 386.190, 83.345],
-  ["M9", 386.190, 87.345],
-  ["M9", 386.190, 91.345],
-  ["M9", 386.190, 95.345],
-  ["M9", 376.190, 83.345],
-  ["M9", 376.190, 87.345],
-  ["M9", 376.190, 91.345],
-  ["M9", 376.190, 95.345],
-  ["M9", 386.190, 183.345],
-  ["M9", 386.190, 187.345],
-  ["M9", 386.190, 191.345],
-  ["M9", 386.190, 195.345],
-  ["M9", 376.190, 183.345],
-  ["M9", 376.190, 187.345],
-  ["M9", 376.190, 191.345],
-  ["M9", 376.190, 195.345],
-  ["M9", 436.190, 33.345],
-  ["M9", 436.190, 37.345],
-  ["M9", 436.190, 41.345],
-  ["M9", 436.190, 45.345],
-  ["M9", 426.190, 33.345],
-  ["M9", 426.190, 37.345],
-  ["M9", 426.190, 41.345],
-  ["M9", 426.190, 45.345],
-  ["M9", 436.190, 133.345],
-  ["M9", 436.190, 137.345],
-  ["M9", 436.190, 141.345],
-  ["M9", 436.190, 145.345],
-  ["M9", 426.190, 133.345],
-  ["M9", 426.190, 137.345],
-  ["M9", 426.190, 141.345],
-  ["M9", 426.190, 145.345]
+  ["M9", 33.377, 33.345],
+  ["M9", 33.377, 37.345],
+  ["M9", 33.377, 41.345],
+  ["M9", 33.377, 45.345],
+  ["M9", 27.127, 33.345],
+  ["M9", 27.127, 37.345],
+  ["M9", 27.127, 41.345],
+  ["M9", 27.127, 45.345],
+  ["M9", 20.877, 33.345],
+  ["M9", 20.877, 37.345],
+  ["M9", 20.877, 41.345],
+  ["M9", 20.877, 45.345],
+  ["M9", 33.377, 133.345],
+  ["M9", 33.377, 137.345],
+  ["M9", 33.377, 141.345],
+  ["M9", 33.377, 145.345],
+  ["M9", 27.127, 133.345],
+  ["M9", 27.127, 137.345],
+  ["M9", 27.127, 141.345],
+  ["M9", 27.127, 145.345],
+  ["M9", 20.877, 133.345],
+  ["M9", 20.877, 137.345],
+  ["M9", 20.877, 141.345],
+  ["M9", 20.877, 145.345],
+  ["M9", 83.377, 83.345],
+  ["M9", 83.377, 87.345],
+  ["M9", 83.377, 91.345],
+  ["M9", 83.377, 95.345],
+  ["M9", 77.127, 83.345],
+  ["M9", 77.127, 87.345],
+  ["M9", 77.127, 91.345],
+  ["M9", 77.127, 95.345],
+  ["M9", 70.877, 83.345],
+  ["M9", 70.877, 87.345],
+  ["M9", 70.877, 91.345],
+  ["M9", 70.877, 95.345],
+  ["M9", 83.377, 183.345],
+  ["M9", 83.377, 187.345],
+  ["M9", 83.377, 191.345],
+  ["M9", 83.377, 195.345],
+  ["M9", 77.127, 183.345],
+  ["M9", 77.127, 187.345],
+  ["M9", 77.127, 191.345],
+  ["M9", 77.127, 195.345],
+  ["M9", 70.877, 183.345],
+  ["M9", 70.877, 187.345],
+  ["M9", 70.877, 191.345],
+  ["M9", 70.877, 195.345],
+  ["M9", 133.377, 33.345],
+  ["M9", 133.377, 37.345],
+  ["M9", 133.377, 41.345],
+  ["M9", 133.377, 45.345],
+  ["M9", 127.127, 33.345],
+  ["M9", 127.127, 37.345],
+  ["M9", 127.127, 41.345],
+  ["M9", 127.127, 45.345],
+  ["M9", 120.877, 33.345],
+  ["M9", 120.877, 37.345],
+  ["M9", 120.877, 41.345],
+  ["M9", 120.877, 45.345],
+  ["M9", 133.377, 133.345],
+  ["M9", 133.377, 137.345],
+  ["M9", 133.377, 141.345],
+  ["M9", 133.377, 145.345],
+  ["M9", 127.127, 133.345],
+  ["M9", 127.127, 137.345],
+  ["M9", 127.127, 141.345],
+  ["M9", 127.127, 145.345],
+  ["M9", 120.877, 133.345],
+  ["M9", 120.877, 137.345],
+  ["M9", 120.877, 141.345],
+  ["M9", 120.877, 145.345],
+  ["M9", 183.377, 83.345],
+  ["M9", 183.377, 87.345],
+  ["M9", 183.377, 91.345],
+  ["M9", 183.377, 95.345],
+  ["M9", 177.127, 83.345],
+  ["M9", 177.127, 87.345],
+  ["M9", 177.127, 91.345],
+  ["M9", 177.127, 95.345],
+  ["M9", 170.877, 83.345],
+  ["M9", 170.877, 87.345],
+  ["M9", 170.877, 91.345],
+  ["M9", 170.877, 95.345],
+  ["M9", 183.377, 183.345],
+  ["M9", 183.377, 187.345],
+  ["M9", 183.377, 191.345],
+  ["M9", 183.377, 195.345],
+  ["M9", 177.127, 183.345],
+  ["M9", 177.127, 187.345],
+  ["M9", 177.127, 191.345],
+  ["M9", 177.127, 195.345],
+  ["M9", 170.877, 183.345],
+  ["M9", 170.877, 187.345],
+  ["M9", 170.877, 191.345],
+  ["M9", 170.877, 195.345],
+  ["M9", 233.377, 33.345],
+  ["M9", 233.377, 37.345],
+  ["M9", 233.377, 41.345],
+  ["M9", 233.377, 45.345],
+  ["M9", 227.127, 33.345],
+  ["M9", 227.127, 37.345],
+  ["M9", 227.127, 41.345],
+  ["M9", 227.127, 45.345],
+  ["M9", 220.877, 33.345],
+  ["M9", 220.877, 37.345],
+  ["M9", 220.877, 41.345],
+  ["M9", 220.877, 45.345],
+  ["M9", 233.377, 133.345],
+  ["M9", 233.377, 137.345],
+  ["M9", 233.377, 141.345],
+  ["M9", 233.377, 145.345],
+  ["M9", 227.127, 133.345],
+  ["M9", 227.127, 137.345],
+  ["M9", 227.127, 141.345],
+  ["M9", 227.127, 145.345],
+  ["M9", 220.877, 133.345],
+  ["M9", 220.877, 137.345],
+  ["M9", 220.877, 141.345],
+  ["M9", 220.877, 145.345],
+  ["M9", 283.377, 83.345],
+  ["M9", 283.377, 87.345],
+  ["M9", 283.377, 91.345],
+  ["M9", 283.377, 95.345],
+  ["M9", 277.127, 83.345],
+  ["M9", 277.127, 87.345],
+  ["M9", 277.127, 91.345],
+  ["M9", 277.127, 95.345],
+  ["M9", 270.877, 83.345],
+  ["M9", 270.877, 87.345],
+  ["M9", 270.877, 91.345],
+  ["M9", 270.877, 95.345],
+  ["M9", 283.377, 183.345],
+  ["M9", 283.377, 187.345],
+  ["M9", 283.377, 191.345],
+  ["M9", 283.377, 195.345],
+  ["M9", 277.127, 183.345],
+  ["M9", 277.127, 187.345],
+  ["M9", 277.127, 191.345],
+  ["M9", 277.127, 195.345],
+  ["M9", 270.877, 183.345],
+  ["M9", 270.877, 187.345],
+  ["M9", 270.877, 191.345],
+  ["M9", 270.877, 195.345],
+  ["M9", 333.377, 33.345],
+  ["M9", 333.377, 37.345],
+  ["M9", 333.377, 41.345],
+  ["M9", 333.377, 45.345],
+  ["M9", 327.127, 33.345],
+  ["M9", 327.127, 37.345],
+  ["M9", 327.127, 41.345],
+  ["M9", 327.127, 45.345],
+  ["M9", 320.877, 33.345],
+  ["M9", 320.877, 37.345],
+  ["M9", 320.877, 41.345],
+  ["M9", 320.877, 45.345],
+  ["M9", 333.377, 133.345],
+  ["M9", 333.377, 137.345],
+  ["M9", 333.377, 141.345],
+  ["M9", 333.377, 145.345],
+  ["M9", 327.127, 133.345],
+  ["M9", 327.127, 137.345],
+  ["M9", 327.127, 141.345],
+  ["M9", 327.127, 145.345],
+  ["M9", 320.877, 133.345],
+  ["M9", 320.877, 137.345],
+  ["M9", 320.877, 141.345],
+  ["M9", 320.877, 145.345],
+  ["M9", 383.377, 83.345],
+  ["M9", 383.377, 87.345],
+  ["M9", 383.377, 91.345],
+  ["M9", 383.377, 95.345],
+  ["M9", 377.127, 83.345],
+  ["M9", 377.127, 87.345],
+  ["M9", 377.127, 91.345],
+  ["M9", 377.127, 95.345],
+  ["M9", 370.877, 83.345],
+  ["M9", 370.877, 87.345],
+  ["M9", 370.877, 91.345],
+  ["M9", 370.877, 95.345],
+  ["M9", 383.377, 183.345],
+  ["M9", 383.377, 187.345],
+  ["M9", 383.377, 191.345],
+  ["M9", 383.377, 195.345],
+  ["M9", 377.127, 183.345],
+  ["M9", 377.127, 187.345],
+  ["M9", 377.127, 191.345],
+  ["M9", 377.127, 195.345],
+  ["M9", 370.877, 183.345],
+  ["M9", 370.877, 187.345],
+  ["M9", 370.877, 191.345],
+  ["M9", 370.877, 195.345],
+  ["M9", 433.377, 33.345],
+  ["M9", 433.377, 37.345],
+  ["M9", 433.377, 41.345],
+  ["M9", 433.377, 45.345],
+  ["M9", 427.127, 33.345],
+  ["M9", 427.127, 37.345],
+  ["M9", 427.127, 41.345],
+  ["M9", 427.127, 45.345],
+  ["M9", 420.877, 33.345],
+  ["M9", 420.877, 37.345],
+  ["M9", 420.877, 41.345],
+  ["M9", 420.877, 45.345],
+  ["M9", 433.377, 133.345],
+  ["M9", 433.377, 137.345],
+  ["M9", 433.377, 141.345],
+  ["M9", 433.377, 145.345],
+  ["M9", 427.127, 133.345],
+  ["M9", 427.127, 137.345],
+  ["M9", 427.127, 141.345],
+  ["M9", 427.127, 145.345],
+  ["M9", 420.877, 133.345],
+  ["M9", 420.877, 137.345],
+  ["M9", 420.877, 141.345],
+  ["M9", 420.877, 145.345]
 ]
 sources.VSS = [
-  ["M9", 31.190, 83.345],
-  ["M9", 31.190, 87.345],
-  ["M9", 31.190, 91.345],
-  ["M9", 31.190, 95.345],
-  ["M9", 21.190, 83.345],
-  ["M9", 21.190, 87.345],
-  ["M9", 21.190, 91.345],
-  ["M9", 21.190, 95.345],
-  ["M9", 31.190, 183.345],
-  ["M9", 31.190, 187.345],
-  ["M9", 31.190, 191.345],
-  ["M9", 31.190, 195.345],
-  ["M9", 21.190, 183.345],
-  ["M9", 21.190, 187.345],
-  ["M9", 21.190, 191.345],
-  ["M9", 21.190, 195.345],
-  ["M9", 81.190, 33.345],
-  ["M9", 81.190, 37.345],
-  ["M9", 81.190, 41.345],
-  ["M9", 81.190, 45.345],
-  ["M9", 71.190, 33.345],
-  ["M9", 71.190, 37.345],
-  ["M9", 71.190, 41.345],
-  ["M9", 71.190, 45.345],
-  ["M9", 81.190, 133.345],
-  ["M9", 81.190, 137.345],
-  ["M9", 81.190, 141.345],
-  ["M9", 81.190, 145.345],
-  ["M9", 71.190, 133.345],
-  ["M9", 71.190, 137.345],
-  ["M9", 71.190, 141.345],
-  ["M9", 71.190, 145.345],
-  ["M9", 131.190, 83.345],
-  ["M9", 131.190, 87.345],
-  ["M9", 131.190, 91.345],
-  ["M9", 131.190, 95.345],
-  ["M9", 121.190, 83.345],
-  ["M9", 121.190, 87.345],
-  ["M9", 121.190, 91.345],
-  ["M9", 121.190, 95.345],
-  ["M9", 131.190, 183.345],
-  ["M9", 131.190, 187.345],
-  ["M9", 131.190, 191.345],
-  ["M9", 131.190, 195.345],
-  ["M9", 121.190, 183.345],
-  ["M9", 121.190, 187.345],
-  ["M9", 121.190, 191.345],
-  ["M9", 121.190, 195.345],
-  ["M9", 181.190, 33.345],
-  ["M9", 181.190, 37.345],
-  ["M9", 181.190, 41.345],
-  ["M9", 181.190, 45.345],
-  ["M9", 171.190, 33.345],
-  ["M9", 171.190, 37.345],
-  ["M9", 171.190, 41.345],
-  ["M9", 171.190, 45.345],
-  ["M9", 181.190, 133.345],
-  ["M9", 181.190, 137.345],
-  ["M9", 181.190, 141.345],
-  ["M9", 181.190, 145.345],
-  ["M9", 171.190, 133.345],
-  ["M9", 171.190, 137.345],
-  ["M9", 171.190, 141.345],
-  ["M9", 171.190, 145.345],
-  ["M9", 231.190, 83.345],
-  ["M9", 231.190, 87.345],
-  ["M9", 231.190, 91.345],
-  ["M9", 231.190, 95.345],
-  ["M9", 221.190, 83.345],
-  ["M9", 221.190, 87.345],
-  ["M9", 221.190, 91.345],
-  ["M9", 221.190, 95.345],
-  ["M9", 231.190, 183.345],
-  ["M9", 231.190, 187.345],
-  ["M9", 231.190, 191.345],
-  ["M9", 231.190, 195.345],
-  ["M9", 221.190, 183.345],
-  ["M9", 221.190, 187.345],
-  ["M9", 221.190, 191.345],
-  ["M9", 221.190, 195.345],
-  ["M9", 281.190, 33.345],
-  ["M9", 281.190, 37.345],
-  ["M9", 281.190, 41.345],
-  ["M9", 281.190, 45.345],
-  ["M9", 271.190, 33.345],
-  ["M9", 271.190, 37.345],
-  ["M9", 271.190, 41.345],
-  ["M9", 271.190, 45.345],
-  ["M9", 281.190, 133.345],
-  ["M9", 281.190, 137.345],
-  ["M9", 281.190, 141.345],
-  ["M9", 281.190, 145.345],
-  ["M9", 271.190, 133.345],
-  ["M9", 271.190, 137.345],
-  ["M9", 271.190, 141.345],
-  ["M9", 271.190, 145.345],
-  ["M9", 331.190, 83.345],
-  ["M9", 331.190, 87.345],
-  ["M9", 331.190, 91.345],
-  ["M9", 331.190, 95.345],
-  ["M9", 321.190, 83.345],
-  ["M9", 321.190, 87.345],
-  ["M9", 321.190, 91.345],
-  ["M9", 321.190, 95.345],
-  ["M9", 331.190, 183.345],
-  ["M9", 331.190, 187.345],
-  ["M9", 331.190, 191.345],
-  ["M9", 331.190, 195.345],
-  ["M9", 321.190, 183.345],
-  ["M9", 321.190, 187.345],
-  ["M9", 321.190, 191.345],
-  ["M9", 321.190, 195.345],
-  ["M9", 381.190, 33.345],
-  ["M9", 381.190, 37.345],
-  ["M9", 381.190, 41.345],
-  ["M9", 381.190, 45.345],
-  ["M9", 371.190, 33.345],
-  ["M9", 371.190, 37.345],
-  ["M9", 371.190, 41.345],
-  ["M9", 371.190, 45.345],
-  ["M9", 381.190, 133.345],
-  ["M9", 381.190, 137.345],
-  ["M9", 381.190, 141.345],
-  ["M9", 381.190, 145.345],
-  ["M9", 371.190, 133.345],
-  ["M9", 371.190, 137.345],
-  ["M9", 371.190, 141.345],
-  ["M9", 371.190, 145.345],
-  ["M9", 431.190, 83.345],
-  ["M9", 431.190, 87.345],
-  ["M9", 431.190, 91.345],
-  ["M9", 431.190, 95.345],
-  ["M9", 421.190, 83.345],
-  ["M9", 421.190, 87.345],
-  ["M9", 421.190, 91.345],
-  ["M9", 421.190, 95.345],
-  ["M9", 431.190, 183.345],
-  ["M9", 431.190, 187.345],
-  ["M9", 431.190, 191.345],
-  ["M9", 431.190, 195.345],
-  ["M9", 421.190, 183.345],
-  ["M9", 421.190, 187.345],
-  ["M9", 421.190, 191.345],
-  ["M9", 421.190, 195.345]
+  ["M9", 36.502, 83.345],
+  ["M9", 36.502, 87.345],
+  ["M9", 36.502, 91.345],
+  ["M9", 36.502, 95.345],
+  ["M9", 30.252, 83.345],
+  ["M9", 30.252, 87.345],
+  ["M9", 30.252, 91.345],
+  ["M9", 30.252, 95.345],
+  ["M9", 24.002, 83.345],
+  ["M9", 24.002, 87.345],
+  ["M9", 24.002, 91.345],
+  ["M9", 24.002, 95.345],
+  ["M9", 36.502, 183.345],
+  ["M9", 36.502, 187.345],
+  ["M9", 36.502, 191.345],
+  ["M9", 36.502, 195.345],
+  ["M9", 30.252, 183.345],
+  ["M9", 30.252, 187.345],
+  ["M9", 30.252, 191.345],
+  ["M9", 30.252, 195.345],
+  ["M9", 24.002, 183.345],
+  ["M9", 24.002, 187.345],
+  ["M9", 24.002, 191.345],
+  ["M9", 24.002, 195.345],
+  ["M9", 86.502, 33.345],
+  ["M9", 86.502, 37.345],
+  ["M9", 86.502, 41.345],
+  ["M9", 86.502, 45.345],
+  ["M9", 80.252, 33.345],
+  ["M9", 80.252, 37.345],
+  ["M9", 80.252, 41.345],
+  ["M9", 80.252, 45.345],
+  ["M9", 74.002, 33.345],
+  ["M9", 74.002, 37.345],
+  ["M9", 74.002, 41.345],
+  ["M9", 74.002, 45.345],
+  ["M9", 86.502, 133.345],
+  ["M9", 86.502, 137.345],
+  ["M9", 86.502, 141.345],
+  ["M9", 86.502, 145.345],
+  ["M9", 80.252, 133.345],
+  ["M9", 80.252, 137.345],
+  ["M9", 80.252, 141.345],
+  ["M9", 80.252, 145.345],
+  ["M9", 74.002, 133.345],
+  ["M9", 74.002, 137.345],
+  ["M9", 74.002, 141.345],
+  ["M9", 74.002, 145.345],
+  ["M9", 136.502, 83.345],
+  ["M9", 136.502, 87.345],
+  ["M9", 136.502, 91.345],
+  ["M9", 136.502, 95.345],
+  ["M9", 130.252, 83.345],
+  ["M9", 130.252, 87.345],
+  ["M9", 130.252, 91.345],
+  ["M9", 130.252, 95.345],
+  ["M9", 124.002, 83.345],
+  ["M9", 124.002, 87.345],
+  ["M9", 124.002, 91.345],
+  ["M9", 124.002, 95.345],
+  ["M9", 136.502, 183.345],
+  ["M9", 136.502, 187.345],
+  ["M9", 136.502, 191.345],
+  ["M9", 136.502, 195.345],
+  ["M9", 130.252, 183.345],
+  ["M9", 130.252, 187.345],
+  ["M9", 130.252, 191.345],
+  ["M9", 130.252, 195.345],
+  ["M9", 124.002, 183.345],
+  ["M9", 124.002, 187.345],
+  ["M9", 124.002, 191.345],
+  ["M9", 124.002, 195.345],
+  ["M9", 186.502, 33.345],
+  ["M9", 186.502, 37.345],
+  ["M9", 186.502, 41.345],
+  ["M9", 186.502, 45.345],
+  ["M9", 180.252, 33.345],
+  ["M9", 180.252, 37.345],
+  ["M9", 180.252, 41.345],
+  ["M9", 180.252, 45.345],
+  ["M9", 174.002, 33.345],
+  ["M9", 174.002, 37.345],
+  ["M9", 174.002, 41.345],
+  ["M9", 174.002, 45.345],
+  ["M9", 186.502, 133.345],
+  ["M9", 186.502, 137.345],
+  ["M9", 186.502, 141.345],
+  ["M9", 186.502, 145.345],
+  ["M9", 180.252, 133.345],
+  ["M9", 180.252, 137.345],
+  ["M9", 180.252, 141.345],
+  ["M9", 180.252, 145.345],
+  ["M9", 174.002, 133.345],
+  ["M9", 174.002, 137.345],
+  ["M9", 174.002, 141.345],
+  ["M9", 174.002, 145.345],
+  ["M9", 236.502, 83.345],
+  ["M9", 236.502, 87.345],
+  ["M9", 236.502, 91.345],
+  ["M9", 236.502, 95.345],
+  ["M9", 230.252, 83.345],
+  ["M9", 230.252, 87.345],
+  ["M9", 230.252, 91.345],
+  ["M9", 230.252, 95.345],
+  ["M9", 224.002, 83.345],
+  ["M9", 224.002, 87.345],
+  ["M9", 224.002, 91.345],
+  ["M9", 224.002, 95.345],
+  ["M9", 236.502, 183.345],
+  ["M9", 236.502, 187.345],
+  ["M9", 236.502, 191.345],
+  ["M9", 236.502, 195.345],
+  ["M9", 230.252, 183.345],
+  ["M9", 230.252, 187.345],
+  ["M9", 230.252, 191.345],
+  ["M9", 230.252, 195.345],
+  ["M9", 224.002, 183.345],
+  ["M9", 224.002, 187.345],
+  ["M9", 224.002, 191.345],
+  ["M9", 224.002, 195.345],
+  ["M9", 286.502, 33.345],
+  ["M9", 286.502, 37.345],
+  ["M9", 286.502, 41.345],
+  ["M9", 286.502, 45.345],
+  ["M9", 280.252, 33.345],
+  ["M9", 280.252, 37.345],
+  ["M9", 280.252, 41.345],
+  ["M9", 280.252, 45.345],
+  ["M9", 274.002, 33.345],
+  ["M9", 274.002, 37.345],
+  ["M9", 274.002, 41.345],
+  ["M9", 274.002, 45.345],
+  ["M9", 286.502, 133.345],
+  ["M9", 286.502, 137.345],
+  ["M9", 286.502, 141.345],
+  ["M9", 286.502, 145.345],
+  ["M9", 280.252, 133.345],
+  ["M9", 280.252, 137.345],
+  ["M9", 280.252, 141.345],
+  ["M9", 280.252, 145.345],
+  ["M9", 274.002, 133.345],
+  ["M9", 274.002, 137.345],
+  ["M9", 274.002, 141.345],
+  ["M9", 274.002, 145.345],
+  ["M9", 336.502, 83.345],
+  ["M9", 336.502, 87.345],
+  ["M9", 336.502, 91.345],
+  ["M9", 336.502, 95.345],
+  ["M9", 330.252, 83.345],
+  ["M9", 330.252, 87.345],
+  ["M9", 330.252, 91.345],
+  ["M9", 330.252, 95.345],
+  ["M9", 324.002, 83.345],
+  ["M9", 324.002, 87.345],
+  ["M9", 324.002, 91.345],
+  ["M9", 324.002, 95.345],
+  ["M9", 336.502, 183.345],
+  ["M9", 336.502, 187.345],
+  ["M9", 336.502, 191.345],
+  ["M9", 336.502, 195.345],
+  ["M9", 330.252, 183.345],
+  ["M9", 330.252, 187.345],
+  ["M9", 330.252, 191.345],
+  ["M9", 330.252, 195.345],
+  ["M9", 324.002, 183.345],
+  ["M9", 324.002, 187.345],
+  ["M9", 324.002, 191.345],
+  ["M9", 324.002, 195.345],
+  ["M9", 386.502, 33.345],
+  ["M9", 386.502, 37.345],
+  ["M9", 386.502, 41.345],
+  ["M9", 386.502, 45.345],
+  ["M9", 380.252, 33.345],
+  ["M9", 380.252, 37.345],
+  ["M9", 380.252, 41.345],
+  ["M9", 380.252, 45.345],
+  ["M9", 374.002, 33.345],
+  ["M9", 374.002, 37.345],
+  ["M9", 374.002, 41.345],
+  ["M9", 374.002, 45.345],
+  ["M9", 386.502, 133.345],
+  ["M9", 386.502, 137.345],
+  ["M9", 386.502, 141.345],
+  ["M9", 386.502, 145.345],
+  ["M9", 380.252, 133.345],
+  ["M9", 380.252, 137.345],
+  ["M9", 380.252, 141.345],
+  ["M9", 380.252, 145.345],
+  ["M9", 374.002, 133.345],
+  ["M9", 374.002, 137.345],
+  ["M9", 374.002, 141.345],
+  ["M9", 374.002, 145.345],
+  ["M9", 436.502, 83.345],
+  ["M9", 436.502, 87.345],
+  ["M9", 436.502, 91.345],
+  ["M9", 436.502, 95.345],
+  ["M9", 430.252, 83.345],
+  ["M9", 430.252, 87.345],
+  ["M9", 430.252, 91.345],
+  ["M9", 430.252, 95.345],
+  ["M9", 424.002, 83.345],
+  ["M9", 424.002, 87.345],
+  ["M9", 424.002, 91.345],
+  ["M9", 424.002, 95.345],
+  ["M9", 436.502, 183.345],
+  ["M9", 436.502, 187.345],
+  ["M9", 436.502, 191.345],
+  ["M9", 436.502, 195.345],
+  ["M9", 430.252, 183.345],
+  ["M9", 430.252, 187.345],
+  ["M9", 430.252, 191.345],
+  ["M9", 430.252, 195.345],
+  ["M9", 424.002, 183.345],
+  ["M9", 424.002, 187.345],
+  ["M9", 424.002, 191.345],
+  ["M9", 424.002, 195.345]
 ]

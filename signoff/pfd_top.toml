@@ -2,6 +2,11 @@ include = ["signoff/pfd_top.limits.toml", "signoff/pfd_top.bumps.toml"]
 design = "designs/pfd_top.json"
 patience = 3
 
+# The partition's power comes from its own sign-off run: the all-channel workload here, the memory
+# test in signoff/pfd_top_bist.toml, which make runs with -D part_run=pfd_part_bist.
+[vars]
+part_run = "pfd_part"
+
 [files]
 synth = "build/pfd_top/1_synth.v"
 odb = "build/pfd_top/6_final.odb"
@@ -41,6 +46,7 @@ name = "pfd_part"
 lef = "build/pfd_part/pfd_part.lef"
 gds = "build/pfd_part/6_final.gds"
 lib = { slow = "build/pfd_part/pfd_part_SS.lib", typical = "build/pfd_part/pfd_part_TT.lib", fast = "build/pfd_part/pfd_part_FF.lib" }
+report = "build/signoff/$part_run/report.json"
 
 # Each top scan segment ends in a lockup latch before the partition's chain or the ring_clk flops.
 [[allow]]

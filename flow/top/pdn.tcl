@@ -12,8 +12,8 @@ set die_height [dbu_to_um [$die dy]]
 
 # BUMPS
 # VDD and VSS bumps alternate in a checkerboard, centred on the die. The M8
-# and M9 straps come in VDD and VSS pairs a fifth of the bump pitch apart,
-# so that every pad covers straps of its own net.
+# and M9 straps come in VDD and VSS pairs an eighth of the bump pitch apart,
+# so that every pad covers three straps of its own net.
 set bump_pitch 50.0
 set bump_size 16.0
 set columns [expr {int(floor($die_width / $bump_pitch))}]
@@ -28,8 +28,12 @@ for {set i 0} {$i < $columns} {incr i} {
   }
 }
 
-set mesh_width 1.6
-set mesh_pitch [expr {$bump_pitch / 5.0}]
+# M8 and M9 are as resistive as M7 (0.401 ohm a square), so the mesh is
+# drawn at the deck's widest wire, 2 um, with the 1 um spacing of wide wires.
+# At 1.6 um a fifth of the bump pitch apart, with the partitions at their
+# signed-off power, VSS dropped 2.96% against the top's 2.5%.
+set mesh_width 2.0
+set mesh_pitch [expr {$bump_pitch / 8.0}]
 set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
 set core [$block getCoreArea]
 proc mesh_offset {bump_origin core_origin} {
@@ -89,6 +93,7 @@ foreach net {VDD VSS} {
 set m9 [[ord::get_db_tech] findLayer M9]
 set half [expr {$bump_size / 2}]
 set points {VDD {} VSS {}}
+set squares {VDD {} VSS {}}
 set bump_count {VDD 0 VSS 0}
 foreach bump $bumps {
   lassign $bump net x y
@@ -99,11 +104,14 @@ foreach bump $bumps {
         continue
       }
       set strap_x [dbu_to_um [expr {([$box xMin] + [$box xMax]) / 2}]]
+      set strap_width [dbu_to_um [expr {[$box xMax] - [$box xMin]}]]
       if {abs($strap_x - $x) > $half} {
         continue
       }
       foreach fraction {-0.75 -0.25 0.25 0.75} {
-        dict lappend points $net [format {["M9", %.3f, %.3f]} $strap_x [expr {$y + $fraction * $half}]]
+        set point_y [expr {$y + $fraction * $half}]
+        dict lappend points $net [format {["M9", %.3f, %.3f]} $strap_x $point_y]
+        dict lappend squares $net [format "%.3f, %.3f, %.3f" $strap_x $point_y $strap_width]
       }
     }
   }
@@ -129,14 +137,13 @@ source $platform/setRC.tcl
 set load [set_ir_loads]
 puts [format "IR load: %.1f mW in partitions and SRAMs" [expr {$load * 1e3}]]
 
+# The flow's analysis feeds each rail at the same points as sign-off, each a
+# square of its strap's width.
 file mkdir $out/ir $out/reports
 foreach net {VDD VSS} {
   set channel [open $out/ir/$net.vsrc w]
-  foreach bump $bumps {
-    lassign $bump bump_net x y
-    if {$bump_net eq $net} {
-      puts $channel [format "%.3f, %.3f, %.3f, %.3f" $x $y $bump_size [expr {$net eq "VDD" ? $supply : 0.0}]]
-    }
+  foreach square [dict get $squares $net] {
+    puts $channel [format "%s, %.3f" $square [expr {$net eq "VDD" ? $supply : 0.0}]]
   }
   close $channel
 }

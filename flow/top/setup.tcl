@@ -78,10 +78,11 @@ proc plain_name {inst} {
 }
 
 # EARLY IR DROP
-# Partitions draw the power density at which the IR shares were set, with
-# their macros at the BIST estimates included.
-set supply 0.63
-set part_w_per_mm2 1.6
+# Each partition draws its signed-off power at the larger of its two
+# workloads, the memory test (56.18 mW with its macros, runs/13). The supply
+# is the power corner's, as in sign-off.
+set supply 0.7
+set part_mw 56.2
 
 proc read_limit {pattern} {
   global top_limits
@@ -98,18 +99,17 @@ proc read_limit {pattern} {
   return $found
 }
 
-# Each SRAM draws its estimate from the limits, each partition its area at
-# the partition density, and placed standard cells their own STA power.
+# Each SRAM draws its estimate from the limits, each partition its own power,
+# and placed standard cells their own STA power.
 proc set_ir_loads {} {
-  global part_cell part_w_per_mm2
+  global part_cell part_mw
   set estimates [read_limit {macro_mw\.\S+}]
   set total 0.0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     set key macro_mw.[$master getName]
     if {[$master getName] eq $part_cell} {
-      set area [expr {[dbu_to_um [$master getWidth]] * [dbu_to_um [$master getHeight]] * 1e-6}]
-      set watts [expr {$part_w_per_mm2 * $area}]
+      set watts [expr {$part_mw * 1e-3}]
     } elseif {[dict exists $estimates $key]} {
       set watts [expr {[dict get $estimates $key] * 1e-3}]
     } else {
@@ -121,12 +121,20 @@ proc set_ir_loads {} {
   return $total
 }
 
-# M8 and M9 have no resistance in the platform, which stops the analysis.
-# The values are those of the extraction rules.
+# The technology LEF gives no sheet resistance. Each layer takes the
+# platform's wire resistance at its minimum width (M7: 12.5 ohm/um at
+# 0.032 um, 0.401 ohm a square), and M8 and M9, which the platform leaves
+# out, take M7's, as the sign-off analysis does. Vias take the platform's.
 proc report_ir_drop {tag} {
   global out supply
-  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
-  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
+  set sheet {M1 1.268 M2 0.832 M3 0.654 M4 0.487 M5 0.463 M6 0.38 M7 0.401 M8 0.401 M9 0.401}
+  set cut {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+  set tech [ord::get_db_tech]
+  set saved {}
+  dict for {layer ohms} [dict merge $sheet $cut] {
+    dict set saved $layer [[$tech findLayer $layer] getResistance]
+    [$tech findLayer $layer] setResistance $ohms
+  }
   set_pdnsim_net_voltage -net VDD -voltage $supply
   set_pdnsim_net_voltage -net VSS -voltage 0.0
 
@@ -152,6 +160,9 @@ proc report_ir_drop {tag} {
     puts $report $line
   }
   close $report
+  dict for {layer ohms} $saved {
+    [$tech findLayer $layer] setResistance $ohms
+  }
 }
 
 # CELLS
