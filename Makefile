@@ -170,20 +170,41 @@ clean-top:
 -include flow/handoff.mk
 
 # SIGN-OFF
-# Both levels to GDS, the sign-off command on each (partition first, since the top's check of levels
-# needs its pass), then the project's own checks. Each step runs even when an earlier one fails.
-.PHONY: signoff views
+# Both levels to GDS, the sign-off command on each and the project's own checks, with independent
+# work side by side: the top's synthesis beside the partition's flow, the partition's two sign-off
+# runs beside the top's flow, and the top's two runs beside the own checks. The top's runs wait for
+# the partition's, since its check of levels needs the partition's pass and its memory-test run the
+# partition's memory-test power. Every step keeps its own thread count (THREADS, ROUTE_THREADS and the
+# -j of each run), so results repeat, and at most 14 threads run at once. Each sign-off run and the
+# checks run even when another fails, and the target fails at the end if any did.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_RC = $(addprefix $(BUILD)/signoff/,pfd_part.rc pfd_part_bist.rc pfd_top.rc pfd_top_bist.rc) $(BUILD)/checks.rc
+.PHONY: signoff views signoff-steps signoff-part signoff-part-bist signoff-top signoff-top-bist signoff-checks
 views: part-views part-final top-final
 
-signoff: views
+signoff:
 	@mkdir -p $(BUILD)/signoff
-	-signoff run signoff/pfd_part.toml --out $(BUILD)/signoff/pfd_part; echo $$? > $(BUILD)/signoff/pfd_part.rc
-	-signoff run signoff/pfd_part_bist.toml --only power,ir --out $(BUILD)/signoff/pfd_part_bist; \
-	  echo $$? > $(BUILD)/signoff/pfd_part_bist.rc
-	-signoff run signoff/pfd_top.toml --out $(BUILD)/signoff/pfd_top; echo $$? > $(BUILD)/signoff/pfd_top.rc
-	-signoff run signoff/pfd_top_bist.toml -D part_run=pfd_part_bist --only power,ir --out $(BUILD)/signoff/pfd_top_bist; \
-	  echo $$? > $(BUILD)/signoff/pfd_top_bist.rc
-	-$(MAKE) --no-print-directory checks; echo $$? > $(BUILD)/checks.rc
-	@fail=0; for rc in $(BUILD)/signoff/pfd_part.rc $(BUILD)/signoff/pfd_part_bist.rc $(BUILD)/signoff/pfd_top.rc \
-	  $(BUILD)/signoff/pfd_top_bist.rc $(BUILD)/checks.rc; do \
+	@rm -f $(SIGNOFF_RC)
+	-$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) signoff-steps
+	@fail=0; for rc in $(SIGNOFF_RC); do \
+	  test -f $$rc || { echo "signoff: $$rc is missing, its step did not run"; fail=1; continue; }; \
 	  test "$$(cat $$rc)" = 0 || { echo "signoff: $$rc is $$(cat $$rc)"; fail=1; }; done; exit $$fail
+
+signoff-steps: signoff-part signoff-part-bist signoff-top signoff-top-bist signoff-checks
+
+signoff-part: part-views part-final
+	-signoff run signoff/pfd_part.toml -j 4 --out $(BUILD)/signoff/pfd_part; echo $$? > $(BUILD)/signoff/pfd_part.rc
+
+signoff-part-bist: part-views part-final
+	-signoff run signoff/pfd_part_bist.toml -j 2 --only power,ir,lvs --out $(BUILD)/signoff/pfd_part_bist; \
+	  echo $$? > $(BUILD)/signoff/pfd_part_bist.rc
+
+signoff-top: top-final signoff-part
+	-signoff run signoff/pfd_top.toml -j 8 --out $(BUILD)/signoff/pfd_top; echo $$? > $(BUILD)/signoff/pfd_top.rc
+
+signoff-top-bist: top-final signoff-part-bist
+	-signoff run signoff/pfd_top_bist.toml -j 2 -D part_run=pfd_part_bist --only power,ir \
+	  --out $(BUILD)/signoff/pfd_top_bist; echo $$? > $(BUILD)/signoff/pfd_top_bist.rc
+
+signoff-checks: part-views part-final top-final
+	-$(MAKE) --no-print-directory checks; echo $$? > $(BUILD)/checks.rc

@@ -381,10 +381,13 @@ by routing blockages that the abstract shows free. The top routes up to
 M7; M8 and M9 carry only power.
 
 In the partition, M1 and M2 rails, M5 vertical straps (also over the
-macros' M4 pins) and M6 horizontal straps outside the reserved bands; the
-supply pins are on M6. The top has M7 straps over the whole die, joining
-the partitions' pins, and an M8 and M9 mesh fed from VDD and VSS bumps on
-a 50 um grid in a checkerboard.
+macros' M4 pins) and M6 horizontal straps outside the reserved bands, two
+VDD and two VSS in each 8.64 um period. The M6 straps are the supply pins.
+The top has M7 straps over the whole die, joining the partitions' pins,
+and an M8 and M9 mesh fed from VDD and VSS bumps on a 50 um grid in a
+checkerboard. The mesh straps are 2 um wide, the widest that the rules
+allow, with VDD and VSS alternating every 3.125 um, so every 16 um pad
+covers three straps of its own net.
 
 Budgets
 -------
@@ -408,16 +411,23 @@ every path through a macro is an estimate.
 IR drop
 ~~~~~~~
 
-3% of 0.63 V is 18.9 mV per rail. Because the drops of the two levels add,
-the partition gets 0.5% (3.2 mV, from its M6 pins) and the top 2.5%
-(15.8 mV, from the bumps to the partition pins). The partition's macros
-alone draw 1.03 W/mm2 at their memory-test estimates, so the top grid is
-the hard part. The power used for both levels is the all-channel workload
-with every macro at its memory-test estimate (2.0, 3.5 and 1.2 mW per
-256x64, 256x128 and 128x64 macro). A run with the memory test as the
-workload is made as well: in the partition its logic draws about 0.4 mW more
-than in the all-channel workload, so the worse of the two is checked, not
-only the all-channel case.
+The drop is counted against the supply of the corner at which power is
+taken (TT, 0.7 V), so 3% is 21 mV per rail. Because the drops of the two
+levels add, the partition gets 0.5% (3.5 mV, from its M6 pins) and the top
+2.5% (17.5 mV, from the bumps to the partition pins). The power used for
+both levels is the all-channel workload with every macro at its
+memory-test estimate (2.0, 3.5 and 1.2 mW per 256x64, 256x128 and 128x64
+macro). A run with the memory test as the workload is made as well, since
+in the partition its logic draws about 0.4 mW more, and the worse of the
+two is checked.
+
+The partition draws about 56 mW, 3.05 W/mm2 of its outline, so the top's
+grid carries nearly all of the die's current. M7, M8 and M9 all have a
+sheet resistance of 0.401 ohm, so the mesh is not free: with 1.6 um straps
+10 um apart the top dropped 3.0% on VSS. The mesh is therefore drawn at the
+widest strap and the closest spacing that the rules allow for wide wires.
+The top's analysis draws a partition's current at the ends and middle of
+its M6 pin straps, so the partition has as many VSS straps as VDD straps.
 
 Clock
 ~~~~~

@@ -31,12 +31,15 @@ HANDOFF_FILES = $(addprefix $(PART_OUT)/,$(call level_files,pfd_part)) $(addpref
 
 COPY = @mkdir -p $(@D) && cp $< $@ && echo "handoff: $@"
 
-# Every promised file must be there and hold something, or the target fails.
+# Every promised file must be there and hold something, or the target fails. manifest.txt lists each
+# with its size in bytes and its sha256.
 handoff: $(HANDOFF_FILES)
 	@missing=0; for file in $^; do \
 	  test -s $$file || { echo "handoff: $$file is missing or empty"; missing=1; }; done; \
 	  test $$missing = 0
-	@cd $(HANDOFF_DIR) && ls -l $(subst $(HANDOFF_DIR)/,,$(HANDOFF_FILES)) | awk '{printf "%12d  %s\n", $$5, $$NF}'
+	@cd $(HANDOFF_DIR) && for file in $(subst $(HANDOFF_DIR)/,,$(HANDOFF_FILES)); do \
+	  printf "%12d  %s  %s\n" $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1) $$file; done > manifest.txt
+	@cat $(HANDOFF_DIR)/manifest.txt
 
 # GDS
 $(PART_OUT)/pfd_part.gds: $(PART)/6_final.gds

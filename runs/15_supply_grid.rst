@@ -1,0 +1,130 @@
+Supply grid of the top
+======================
+
+The third top pass (runs/14) dropped 3.00% on VSS (21.0 mV at ``u_part3``)
+and 2.18% on VDD in sign-off, against the top's 2.5% share. With the
+partition's own 0.280% a cell in a lower partition saw about 3.28% on VSS,
+over the 3% a rail. This pass found where the drop was lost, redesigned the
+grid at both levels and rebuilt both levels from their grid stages.
+
+Tracing the drop
+----------------
+
+The analysis was made in one-off OpenROAD sessions on the top database that
+sign-off had read, with sign-off's sheet and via resistances (M7, M8 and M9
+at 0.401 ohm a square), the instance powers of the sign-off run (each
+partition at 55.78 mW) and the same bump feed points, each a square of its
+strap's width. That setup read VSS 2.96% and VDD 2.10%, against sign-off's
+3.00% and 2.18%. The grid's VSS network was then written with
+``write_pg_spice`` and solved outside the tool for every node, which gave
+20.68 mV at the worst point, as the tool's own 20.7 mV.
+
+The tool ties all of a partition's pin shapes to one node with 1 mOhm ties
+and draws the partition's current there: the two ends and the middle of
+each M6 strap (the abstract's pin rectangles), and the M1 and M2 rails at
+its edges, 350 ties in all. The worst point is that node of ``u_part3``.
+The highest voltage on each layer over ``u_part3``:
+
+===========================================  ===========  =============
+Layer, over ``u_part3``                      old grid     new grid
+===========================================  ===========  =============
+bump feed points on M9                       0            0
+M9                                           18.14 mV     7.99 mV
+M8                                           19.06 mV     8.57 mV
+M7                                           20.44 mV     9.05 mV
+partition pins (M6) and its current node     20.68 mV     9.22 mV
+===========================================  ===========  =============
+
+"New grid" is the design below, solved the same way on the same database
+with the grid drawn again; its worst node moved to ``u_part2``, 10.25 mV.
+Inside the partition its own run adds 0.28% (2.0 mV).
+
+So most of the drop was in the M8 and M9 mesh, between the bumps and the
+partition: 1.6 um straps 10 um apart carry the partition's 3.05 W/mm2 over
+up to 40 um from a bump. The same sessions with one layer's resistance set
+to zero (old grid, 16 um bump squares as sources, base 18.0 mV) read 9.0 mV
+without M9, 7.8 mV without M8, 7.8 mV without M7, 15.6 mV without the V6 to
+V8 vias and 6.5 mV without M6. The last is large because an ideal M6 joins,
+through the partition's current node, every strap of the partition into one
+plane.
+
+The bumps: the die holds 9 by 4 bumps in a checkerboard, so the bottom row
+has 4 VSS and 5 VDD bumps and the top row the reverse. The worst M9 node,
+at (340.4, 31.6) um, lies between the bottom row's VSS bumps at x 278.69
+and 378.69 um and 58 um from the second row's at (328.69, 89.35) um. That
+is why VSS is worst over the lower partitions and VDD over the upper ones.
+
+The partition's VSS straps
+--------------------------
+
+The partition's database held 2 VDD and 1 VSS M6 strap a period, while its
+script meant two pairs. The script drew two pairs with a fixed spacing, at
+offsets whose VSS strap of one pair fell inside a reserved band (at 4.80 um
+in the period), where pdngen left it out without a warning. Each VSS pin
+then took twice a VDD pin's current. With one VSS strap added in every
+period (an estimate made by adding the pin shapes to the abstract in the
+session), VSS fell from 2.96% to 2.59%, so it was part of the cause,
+0.37 points of it. The partition now places its four straps one by one,
+VDD and VSS alternating at 0.72, 2.128, 6.48 and 7.888 um in each period
+(20 of each), and its script says so.
+
+Grids judged
+------------
+
+Each was drawn again on the signed-off top database, with the sign-off
+powers (top logic included):
+
+====================================================  ===========  ===========
+Grid                                                  VDD          VSS
+====================================================  ===========  ===========
+runs/14 grid (M8 and M9 1.6 um, pairs every 10 um)    2.10%        2.96%
+with equal partition straps                           2.10%        2.59%
+M8 and M9 2.0 um, pairs every 6.25 um                 1.24%        1.71%
+both                                                  1.24%        1.47%
+both, 8 feed points a strap instead of 4              1.22%        1.46%
+both, M7 straps 0.608 um instead of 0.544             1.23%        1.44%
+====================================================  ===========  ===========
+
+A denser M7 grid over the partitions alone (pairs every 2.16 um in the
+partitions' instance grid) stopped in pdngen (PDN-0179, a channel at the
+die's north edge that it could not repair) and was not judged. M7 is held to
+0.64 um by the rules, and neither it nor more feed points gained more than
+0.03 points, so the top keeps its M7 straps and four feed points a strap.
+The mesh is drawn at 2 um, the widest M8 and M9 wire that the rules allow,
+with 1.125 um between straps (1 um is the rule for wide wires), VDD and VSS
+alternating, so that every 16 um pad covers three straps of its own net.
+
+The flow's own analysis
+-----------------------
+
+The flow analysed the grid with each partition at 1.6 W/mm2 (29 mW) and the
+platform's M8 and M9 values, and fed each bump over a 16 um square; it read
+1.55% on VSS for a grid that signed off at 3.00%. It now loads each
+partition with 56.2 mW (its memory-test power, the larger workload), uses
+sign-off's sheet resistances and the sign-off feed points, and counts the
+drop against the power corner's 0.7 V. At the grid stage, without the top's
+own logic, it read:
+
+==============================  ===========  ===========
+Grid stage (``2_2_pdn``)        VDD          VSS
+==============================  ===========  ===========
+runs/14 grid                    2.09%        2.97%
+new top grid, old partition     1.24%        1.71%
+==============================  ===========  ===========
+
+Those agree with sign-off's 2.18% and 3.00% on the runs/14 grid within 0.1
+point, so the grid stage now judges grids.
+
+The memory-test workload at the top
+-----------------------------------
+
+The top's memory-test run counted each partition at its all-channel power.
+The command takes a partition's power from the run named by the partition's
+``report`` in the configuration, so the top's memory-test run now names the
+partition's memory-test run (``-D part_run=pfd_part_bist``). The command
+takes a run only when its inputs hold the partition's GDS, which a run of
+``power`` and ``ir`` alone does not read: the first try counted the
+partitions at nothing (23.96 mW for the whole top) and reported no error.
+The partition's memory-test run therefore includes ``lvs``. On the runs/14
+databases the top's memory-test power then read 248.69 mW instead of
+247.1 mW (4 x 0.40 mW).
