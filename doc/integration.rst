@@ -58,10 +58,10 @@ signal pins              252 on the south edge, on M3            270 on the west
                                                                  ``clk``, ``rst_n``), 102 on the east edge
                                                                  on M4 (event port, ring), 87 on the south
                                                                  edge on M5 (TAP and test)
-power pins               M6 straps of 0.288 um across the full   M9 straps of 1.6 um over the full height,
-                         width, 20 VDD centred at y = 6.094 and  45 VDD from x = 5.39 + 10n um and 45 VSS
-                         8.014 + 8.64n um and 10 VSS at          from x = 10.39 + 10n um
-                         y = 6.862 + 8.64n um
+power pins               M6 straps of 0.288 um across the full   M9 straps of 2.0 um over the full height,
+                         width, 20 VDD centred at y = 0.72 and   VDD at x = 2.127 + 6.25n um and VSS at
+                         6.48 + 8.64n um and 20 VSS at           x = 5.252 + 6.25n um
+                         y = 2.128 and 7.888 + 8.64n um
 placement blockages      none                                    none
 obstructions in the LEF  M1 to M5 whole, M6 outside the          M1 to M9 whole but for a 1.05 um strip
                          reserved bands                          along the north edge
@@ -96,8 +96,9 @@ Power
 
 The top's M8 and M9 mesh is fed from VDD and VSS bumps on a 50 um grid in
 a checkerboard. The bump positions are written by the power-grid stage to
-``build/pfd_top/bumps.toml``. The IR-drop limit of 3% of 0.63 V a rail is
-shared as 0.5% inside a partition and 2.5% in the top.
+``build/pfd_top/bumps.toml``. The IR-drop limit of 3% a rail, counted
+against the 0.7 V of the power corner, is shared as 0.5% inside a partition
+and 2.5% in the top.
 
 Test
 ----

@@ -11,14 +11,15 @@ from gatesim import read_ports  # noqa: E402
 
 PARSER = argparse.ArgumentParser(description="Copies of the design with one known fault, for the checks' self-tests.")
 PARSER.add_argument("fault", choices=["slvt", "hold-buffers", "utilization", "broken-chain", "scrambled-chains",
-                                      "skipped-flop", "unreset-output", "stuck-macro", "stuck-merge"])
+                                      "skipped-flop", "unreset-output", "stuck-macro", "stuck-merge",
+                                      "inverted-output"])
 PARSER.add_argument("source", help="database or netlist to copy")
 PARSER.add_argument("output")
 PARSER.add_argument("--chains", help="chain order (scan_chains.tsv)")
 PARSER.add_argument("--chain", type=int, default=3)
 PARSER.add_argument("--position", type=int, default=100)
 PARSER.add_argument("--top", default="pfd_top")
-PARSER.add_argument("--port", default="evt_valid")
+PARSER.add_argument("--port", default="evt_valid", help="output port, or one bit of it (res_data[5])")
 PARSER.add_argument("--instance", default="u_thr_ram/u_macro")
 PARSER.add_argument("--model", default="macros/fakeram7_128x64.sv")
 PARSER.add_argument("--bit", type=int, default=5)
@@ -268,6 +269,27 @@ def stuck_merge():
           f"{ARGS.output}")
 
 
+def inverted_output():
+    """One output bit is driven inverted, while every load inside the block keeps the true value."""
+    with open(ARGS.source) as handle:
+        text = handle.read()
+    header = re.search(r"^\s*module\s+\w+\s*\(.*?\);", text, re.M | re.S)
+    if header is None:
+        sys.exit(f"bad input: no module header in {ARGS.source}")
+    body = text[header.end():]
+    if re.search(rf"^\s*assign\s+{re.escape(ARGS.port)}\s*=", body, re.M):
+        sys.exit(f"bad input: {ARGS.port} is driven by an assign in {ARGS.source}")
+    body, renamed = re.subn(rf"(?<=[({{,])(\s*){re.escape(ARGS.port)}(?=\s*[,)}}])", r"\1inverted_output_net", body)
+    if renamed == 0:
+        sys.exit(f"bad input: no pin is connected to {ARGS.port} in {ARGS.source}")
+    body = "\n  wire inverted_output_net;" + body
+    body = re.sub(r"^\s*endmodule", lambda end: f"  assign {ARGS.port} = ~inverted_output_net;\n" + end.group(0),
+                  body, count=1, flags=re.M)
+    with open(ARGS.output, "w") as handle:
+        handle.write(text[:header.end()] + body)
+    print(f"bad input: {ARGS.port} driven inverted, {renamed} pins moved to the true net, in {ARGS.output}")
+
+
 {"slvt": slvt, "hold-buffers": hold_buffers, "utilization": utilization, "broken-chain": broken_chain,
  "scrambled-chains": scrambled_chains, "skipped-flop": skipped_flop, "unreset-output": unreset_output, "stuck-macro": stuck_macro,
- "stuck-merge": stuck_merge}[ARGS.fault]()
+ "stuck-merge": stuck_merge, "inverted-output": inverted_output}[ARGS.fault]()

@@ -32,7 +32,7 @@ NETLISTS = $(PART_NETLIST) $(TOP_NETLIST)
 endif
 
 CHECK_TARGETS = check-scan-flush check-scan-capture check-bist-sim check-reset-x check-flat-timing check-skew \
-	check-slvt check-hold-buffers check-utilization check-chains check-scan-wirelength
+	check-slvt check-hold-buffers check-utilization check-chains check-scan-wirelength check-well-taps
 SELFTEST_TARGETS = $(addsuffix -selftest,$(CHECK_TARGETS))
 
 .PHONY: checks checks-selftest $(CHECK_TARGETS) $(SELFTEST_TARGETS)
@@ -117,6 +117,22 @@ check-chains:
 check-scan-wirelength:
 	$(RUN_PYTHON_ODB) scripts/check_chains.py wirelength --part $(PART_DB) --top $(TOP_DB)
 
+# WELLS
+# Only 6_final has a GDS, so at an earlier CHECK_STAGE this check fails on the missing file.
+PART_GDS ?= $(PART)/$(CHECK_STAGE).gds
+TOP_GDS ?= $(TOP)/$(CHECK_STAGE).gds
+RUN_WELL_TAPS = timeout 900 $(PYTHON_EXE) scripts/well_taps.py
+
+# A run killed by the time-out prints no verdict of its own, so it gets its FAIL line here.
+WELL_TAPS = log=$(CHECK_DIR)/well_taps_$(1).log; $(RUN_WELL_TAPS) --gds $(2) --top $(1) > $$log 2>&1; rc=$$?; \
+	cat $$log; test $$rc = 0 || { status=1; grep -q '^FAIL' $$log || echo "FAIL well-taps $(1): exit $$rc, see $$log"; }
+
+check-well-taps:
+	@mkdir -p $(CHECK_DIR); status=0; \
+	$(call WELL_TAPS,pfd_part,$(PART_GDS)); \
+	$(call WELL_TAPS,pfd_top,$(TOP_GDS)); \
+	exit $$status
+
 # SELF-TESTS
 # Each builds its bad input at run time from the partition's database or netlist of CHECK_STAGE, or
 # from the small design in tests/cases/flat_sta, and expects its check to fail for that reason.
@@ -144,6 +160,15 @@ check-scan-capture-selftest: $(NETLISTS)
 	  $(PYTHON_EXE) scripts/scan_capture.py --top pfd_part --netlist $(SELFTEST_DIR)/pfd_part.stuck_merge.v \
 	  --reference $(PART_REFERENCE) --chains $(PART_ORDER) --chain-count 10 $(addprefix --macro-model ,$(MACRO_MODELS)) \
 	  --out $(SELFTEST_DIR)/scan_capture
+	$(PYTHON_EXE) scripts/bad_inputs.py inverted-output $(PART_NETLIST) $(SELFTEST_DIR)/pfd_part.inverted_output.v \
+	  --port res_valid
+	$(EXPECT_FAIL) scan-capture-outputs '^FAIL outputs pattern [0-9]+: res_valid ' \
+	  $(SELFTEST_DIR)/scan_capture_outputs.log \
+	  $(PYTHON_EXE) scripts/scan_capture.py --top pfd_part --netlist $(SELFTEST_DIR)/pfd_part.inverted_output.v \
+	  --reference $(PART_REFERENCE) --chains $(PART_ORDER) --chain-count 10 $(addprefix --macro-model ,$(MACRO_MODELS)) \
+	  --out $(SELFTEST_DIR)/scan_capture_outputs
+	@! grep '^FAIL capture pattern' $(SELFTEST_DIR)/scan_capture_outputs.log || \
+	  { echo "FAIL scan-capture self-test: the inverted res_valid changed captured bits too"; exit 1; }
 
 # The threshold memory gets a model with one stored bit stuck at 1, and exactly its flag must fail.
 # The models' own +stuck_macro plusargs are not used, because their path match crashes Icarus.
@@ -209,3 +234,10 @@ check-scan-wirelength-selftest:
 	  --chains $(PART_ORDER)
 	$(EXPECT_FAIL) scan-wirelength '^FAIL part scan wirelength' $(SELFTEST_DIR)/scan_wirelength.log \
 	  $(RUN_PYTHON_ODB) scripts/check_chains.py wirelength --part $(SELFTEST_DIR)/pfd_part.scrambled.odb --top $(TOP_DB)
+
+# The partition's copy loses every tap of one n-well (see --drop-taps), which leaves exactly that n-well untapped.
+check-well-taps-selftest:
+	@mkdir -p $(SELFTEST_DIR)
+	$(RUN_WELL_TAPS) --gds $(PART_GDS) --top pfd_part --drop-taps $(SELFTEST_DIR)/pfd_part.untapped.gds
+	$(EXPECT_FAIL) well-taps '^FAIL well-taps pfd_part: 1 of [0-9]+ n-wells have no tap' $(SELFTEST_DIR)/well_taps.log \
+	  $(RUN_WELL_TAPS) --gds $(SELFTEST_DIR)/pfd_part.untapped.gds --top pfd_part

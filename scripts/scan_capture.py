@@ -11,7 +11,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from gatesim import instance_cells, read_ports, simulate, tie_inputs  # noqa: E402
 
 PARSER = argparse.ArgumentParser(description="Load the scan chains, capture at speed, unload, and compare every "
-                                             "captured bit with the pre-layout netlist.")
+                                             "captured bit and every primary output with the pre-layout netlist.")
 PARSER.add_argument("--top", required=True)
 PARSER.add_argument("--netlist", action="append", required=True, help="the level's netlist, then the partition's")
 PARSER.add_argument("--reference", action="append", required=True,
@@ -45,6 +45,8 @@ OBSERVE = re.compile(r"^(.*)/observe_reg\[(\d+)\]$")
 CONTROL_BITS = 10                     # observe bits 9:0 also take the address, write and chip enables
 
 failures = 0
+chain_compared = 0
+output_compared = 0
 
 
 def report(ok, name, detail):
@@ -54,7 +56,8 @@ def report(ok, name, detail):
 
 
 def finish():
-    print(f"scan capture {ARGS.top}: {'FAIL' if failures else 'PASS'}")
+    print(f"scan capture {ARGS.top}: {'FAIL' if failures else 'PASS'}, {chain_compared} chain bits and "
+          f"{output_compared} output bits compared")
     sys.exit(1 if failures else 0)
 
 
@@ -154,6 +157,20 @@ for name in ("clk", "rst_n", "scan_in", "scan_out", "scan_en", "test_mode"):
 if failures:
     finish()
 
+# Primary outputs but scan_out, one label a bit in the order of the sampled bus
+outputs = sorted(name for name, (direction, _) in ports.items() if direction == "output" and name != "scan_out")
+reference_outputs = sorted(name for name, (direction, _) in reference_ports.items()
+                           if direction == "output" and name != "scan_out")
+differing = [name for name in sorted(set(outputs) | set(reference_outputs))
+             if ports.get(name) != reference_ports.get(name)]
+if not outputs:
+    report(False, "netlist", f"{ARGS.top} has no output but scan_out")
+if differing:
+    report(False, "netlist", f"output ports {', '.join(differing)} are missing or differ before layout")
+if failures:
+    finish()
+output_bits = [name if ports[name][1] == 1 else f"{name}[{bit}]" for name in outputs for bit in range(ports[name][1])]
+
 macros = [(prefix, name, int(match.group(1)), int(match.group(2))) for (prefix, name), cell in final_cells.items()
           if (match := re.match(r"fakeram\d*_(\d+)x(\d+)$", cell))]
 reference_macros = sorted(bit for bit, cell in reference_cells.items() if cell.startswith("fakeram"))
@@ -171,6 +188,7 @@ width = len(scan_bits)
 has_ring = "ring_clk" in ports
 driven = {name: name for name in ("clk", "ring_clk", "rst_n", "ring_rst_n", "scan_en", "scan_in") if name in ports}
 connections = tie_inputs(ports, driven, {"test_mode": 1}) + [".scan_out(scan_out)"]
+connections += [f".{name}({name})" for name in outputs]
 ring_pulse = " ring_clk = 1'b1;" if has_ring else ""
 ring_fall = " ring_clk = 1'b0;" if has_ring else ""
 ring_reset = " ring_rst_n = 1'b0;" if "ring_rst_n" in ports else ""
@@ -178,6 +196,10 @@ ring_release = " ring_rst_n = 1'b1;" if "ring_rst_n" in ports else ""
 declarations = "\n".join(f"  reg {name} = 1'b{value};" for name, value in
                          (("clk", 0), ("ring_clk", 0), ("rst_n", 1), ("ring_rst_n", 1), ("scan_en", 1))
                          if name in ports)
+declarations += "".join(f"\n  wire {f'[{ports[name][1] - 1}:0] ' if ports[name][1] > 1 else ''}{name};"
+                        for name in outputs)
+output_bus = "{" + ", ".join(reversed(outputs)) + "}"
+points = ARGS.capture_cycles + 1
 observed = "\n".join(f"    state[{position}] = {path(bit)}.QN;" for position, bit in enumerate(scan_bits))
 fills = []
 for prefix, name, words, bits in macros:
@@ -185,17 +207,24 @@ for prefix, name, words, bits in macros:
     fills.append(f"    for (word = 0; word < {words}; word = word + 1) "
                  f"{target}.mem[word] = {{{bits // 16}{{word[7:0], ~word[7:0]}}}};")
     fills.append(f"    {target}.rd_out = {{{bits // 16}{{16'h5a3c}}}};")
-capture = f"""    scan_en = 1'b0;
+
+
+# The outputs are sampled once loaded, at the end of every capture cycle but the last, and with the chain
+# bits after the last. scan_in returns to 0, so both benches apply the same inputs while they are sampled.
+def capture(tag):
+    return f"""    scan_en = 1'b0;
+    scan_in = 0;
     #1 rst_n = 1'b0;{ring_reset}
     #1 rst_n = 1'b1;{ring_release}
     fill_macros;
-    #1;
-    repeat ({ARGS.capture_cycles}) begin
+    #1 $display("{tag} %0d 0 %b", pass, {output_bus});
+    for (pulse = 1; pulse <= {ARGS.capture_cycles}; pulse = pulse + 1) begin
       clk = 1'b1;
       #{CAPTURE_HALF} clk = 1'b0;
       #{CAPTURE_HALF};
+      if (pulse < {ARGS.capture_cycles}) $display("{tag} %0d %0d %b", pass, pulse, {output_bus});
     end
-    #1;"""
+    #1 $display("{tag} %0d {ARGS.capture_cycles} %b", pass, {output_bus});"""
 
 
 def bench(module, body, extra=""):
@@ -207,6 +236,7 @@ module {module}_tb;
   reg [{width - 1}:0] state;
   integer pass;
   integer cycle;
+  integer pulse;
   integer word;
 {extra}
   {ARGS.top} dut ({", ".join(connections)});
@@ -376,7 +406,7 @@ def final_body(first, last):
       if (pass < {last}) begin
         #{SHIFT_HALF} sample;
         $display("LOADED %0d %b", pass, state);
-{capture}
+{capture('OUTPUTS')}
         sample;
         $display("CAPTURED %0d %b", pass, state);
       end
@@ -394,7 +424,7 @@ reference_body = f"""    $readmemb("{value_file}", states);
       #{SHIFT_HALF} clk = 1'b0;{ring_fall}
 {release}
       #{SHIFT_HALF};
-{capture}
+{capture('EXPECTED_OUTPUTS')}
       sample;
       $display("EXPECTED %0d %b", pass, state);
     end"""
@@ -406,7 +436,8 @@ jobs = [("final_first", bench("final_first", final_body(0, half), final_extra), 
         ("reference", bench("reference", reference_body, reference_extra), reference_files)]
 with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
     results = list(pool.map(lambda job: run(*job), jobs))
-tags = {"OUT": ARGS.chain_count, "LOADED": width, "CAPTURED": width, "EXPECTED": width}
+tags = {"OUT": ARGS.chain_count, "LOADED": width, "CAPTURED": width, "EXPECTED": width,
+        "OUTPUTS": len(output_bits), "EXPECTED_OUTPUTS": len(output_bits)}
 records = {tag: {} for tag in tags}
 for (name, _, _), (sim_log, problem) in zip(jobs, results):
     if not problem:
@@ -419,7 +450,8 @@ for (name, _, _), (sim_log, problem) in zip(jobs, results):
 if failures:
     finish()
 unloads = records["OUT"]
-if len(unloads) != count * shifts or any(len(records[tag]) != count for tag in ("LOADED", "CAPTURED", "EXPECTED")):
+if len(unloads) != count * shifts or any(len(records[tag]) != count for tag in ("LOADED", "CAPTURED", "EXPECTED")) \
+        or any(len(records[tag]) != count * points for tag in ("OUTPUTS", "EXPECTED_OUTPUTS")):
     report(False, "simulation", f"records missing, see the simulation logs under {ARGS.out}")
     finish()
 
@@ -437,7 +469,16 @@ def unloaded(number):
     return "".join(bits)
 
 
+def moment(point):
+    if point == 0:
+        return "once loaded"
+    if point == ARGS.capture_cycles:
+        return f"at unload (after capture pulse {point})"
+    return f"after capture pulse {point}"
+
+
 captured = []
+output_matched = output_unknown = 0
 for number, (name, state) in enumerate(patterns):
     loaded = records["LOADED"][(number,)]
     missed = [position for position in range(width) if loaded[position] != str(state[position])]
@@ -467,6 +508,45 @@ for number, (name, state) in enumerate(patterns):
     for position in differ[:40]:
         report(False, f"capture pattern {number}", f"{full_name(scan_bits[position])} unloaded {seen[position]}, "
                f"wanted {expected[position]} (QN), flop held {held[position]}")
+    chain_compared += width
+
+    # Outputs at every sample point
+    # An output bit that is X or Z fails, against a known value as a mismatch and in both netlists as
+    # unknown, because every flop and macro is set before the outputs are sampled.
+    mismatches = []
+    unknown = []
+    for point in range(points):
+        outputs_seen = records["OUTPUTS"][(number, point)]
+        outputs_wanted = records["EXPECTED_OUTPUTS"][(number, point)]
+        for position, label in enumerate(output_bits):
+            entry = (point, label, outputs_seen[position], outputs_wanted[position])
+            if outputs_seen[position] not in "01" and outputs_wanted[position] not in "01":
+                unknown.append(entry)
+            elif outputs_seen[position] != outputs_wanted[position]:
+                mismatches.append(entry)
+    total = points * len(output_bits)
+    one_sided = sum(1 for _, _, seen_bit, wanted_bit in mismatches if seen_bit not in "01" or wanted_bit not in "01")
+    output_compared += total
+    output_matched += total - len(mismatches) - len(unknown)
+    output_unknown += one_sided + len(unknown)
+    if mismatches:
+        report(False, f"outputs pattern {number} ({name})", f"{len(mismatches)} of {total} output bits differ from "
+               f"the pre-layout netlist, {one_sided} of them unknown in one netlist")
+    if unknown:
+        report(False, f"outputs pattern {number} ({name})", f"{len(unknown)} of {total} output bits are unknown in "
+               f"both netlists ({', '.join(sorted({label for _, label, _, _ in unknown})[:8])})")
+    if not mismatches and not unknown:
+        report(True, f"outputs pattern {number} ({name})", f"all {total} output bits match the pre-layout netlist, "
+               f"{len(output_bits)} bits of {len(outputs)} ports at {points} points, none unknown")
+    for point, label, seen_bit, wanted_bit in (mismatches + unknown)[:40]:
+        report(False, f"outputs pattern {number}", f"{label} {moment(point)} is {seen_bit}, wanted {wanted_bit}")
+
+output_toggled = sum(1 for position in range(len(output_bits))
+                     if {values[position] for values in records["OUTPUTS"].values()} == {"0", "1"})
+report(output_matched == output_compared, "outputs",
+       f"{output_matched} of {output_compared} bits match over {count} patterns, {points * len(output_bits)} a pattern "
+       f"({len(output_bits)} bits of {', '.join(outputs)} at {points} points), {output_unknown} unknown, "
+       f"{output_toggled} of {len(output_bits)} bits seen both 0 and 1")
 
 # MERGE
 # In each pair only the mean differs, so every bit of a byte taken from the mean must differ between
