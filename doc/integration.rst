@@ -12,7 +12,8 @@ Each level is built by ``make`` from a clean checkout, and ``make views``
 takes both to their final databases in ``build/LEVEL/``. ``make handoff``
 then writes the views of each level to ``build/handoff/LEVEL/`` (the folder
 is ``HANDOFF_DIR``). It builds no database: a missing input stops it by
-name, and it fails unless every file below exists at the end.
+name, and it fails unless every file below exists at the end. It lists each
+file with its size and sha256 in ``manifest.txt``.
 
 =======  ===========================  =============================================
 View     File                         Notes
@@ -46,8 +47,8 @@ Blocks
 ------
 
 The figures were read from the final databases of the partition's third
-pass and the top's second (runs 10 and 11). The later passes (runs 13 and
-14) keep the same outlines, pins and power grid.
+pass and the top's second (runs 10 and 11), and the power pins from those of
+run 15. The passes since keep the same outlines and signal pins.
 
 =======================  ======================================  ==========================================
 Item                     ``pfd_part``                            ``pfd_top``

@@ -1,28 +1,28 @@
 name,figure,value
 pfd_part,bench_cycles_per_tile,64
-pfd_part,cell_area_um2,3378.32
+pfd_part,cell_area_um2,3369.67
 pfd_part,core_area_um2,18174.8
 pfd_part,die_area_um2,18289.2
 pfd_part,excepted_endpoints,0
 pfd_part,exceptions,12
-pfd_part,hold_slack_ns,0.008073
+pfd_part,hold_slack_ns,0.008238
 pfd_part,period_ns,0.941
-pfd_part,power_mw,55.7794
-pfd_part,setup_slack_ns,0.020948
+pfd_part,power_mw,55.7757
+pfd_part,setup_slack_ns,0.042686
 pfd_part,synth_cells,20280
 pfd_part,timed_endpoints,32185
-pfd_part,wire_length_um,185377
+pfd_part,wire_length_um,185217
 pfd_top,bench_cycles_per_tile,64
-pfd_top,cell_area_um2,2760.68
+pfd_top,cell_area_um2,2760.65
 pfd_top,core_area_um2,102753
 pfd_top,die_area_um2,104598
 pfd_top,excepted_endpoints,2286
 pfd_top,exceptions,71
-pfd_top,hold_slack_ns,0.006567
+pfd_top,hold_slack_ns,0.006686
 pfd_top,max_delays_ns,29.941
 pfd_top,period_ns,0.941
-pfd_top,power_mw,246.906
-pfd_top,setup_slack_ns,0.012032
+pfd_top,power_mw,246.895
+pfd_top,setup_slack_ns,0.009685
 pfd_top,synth_cells,14752
 pfd_top,timed_endpoints,28699
-pfd_top,wire_length_um,221892
+pfd_top,wire_length_um,221808
