@@ -220,3 +220,12 @@ levels (chain bits and primary outputs), March C- on 39 macros, four-state
 reset, SLVT 2.12%, hold buffers 2.38%, chains, utilization, and well taps in
 both GDS. The IR drop per rail summed over the levels is at most 1.40%
 (VDD, memory test) against 3%.
+
+``make checks-selftest`` on these final databases (27 minutes): each of the
+13 self-tests saw its check fail on its bad input, the well-tap check on a
+copy of the partition's GDS without the four taps of one n-well (every
+n-well of the partition carries at least four, so one tap removed leaves all
+of them tapped) and scan capture also on a netlist with ``res_valid``
+inverted. ``make handoff`` then wrote the 26 hand-off files of both levels
+with their sizes and sha256 in ``build/handoff/manifest.txt`` (not
+committed).
