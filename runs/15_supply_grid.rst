@@ -181,6 +181,14 @@ clock-pin slew at TT, clk skew                  25.6 / 80.3 ps    24.7 / 79.9 ps
 placed cells, cell area                         18,556, 2,761 um2 18,562, 2,761 um2
 ==============================================  ================  ================
 
+Routing: the fourth M6 strap took 5% of the partition's M6 capacity at
+global route (174,640 against 183,890 resources), and M6 use rose from
+17.8% to 18.0%, with no overflow. The reserved bands are unchanged, and the
+floorplan check holds every strap outside them. The top's global route
+shows no overflow, and M7 carries 243 units of signal demand over the whole
+die (0.03%), so M7 remains free for denser straps if a later pass needs
+them. The M8 and M9 mesh carries no signal.
+
 The runs/14 column before the ECO is that pass's flow figure. The top's IR
 figures at the grid stage, after placement (1.15% and 1.21%) and at the
 finishing stage (1.15% and 1.22%, with the cells at their own timer power)
