@@ -44,8 +44,8 @@ RTL changes need a reason from a report, a review or a failing test.
 ## Targets
 
 Figures are from the partition's fifth pass and the top's fourth pass
-(runs/15), measured by the sign-off command or by `make checks` on their final
-databases.
+(runs/15, built at the commit named above), measured by the sign-off command
+or by `make checks` on their final databases.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
