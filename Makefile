@@ -77,7 +77,8 @@ $(PART)/2_2_pdn.odb: $(PART)/pdn.inputs
 	OUT_DIR=$(PART) SDC_FILE=$(PART_SDC) $(RUN_OPENROAD) -log $(PART)/logs/2_2_pdn.log flow/part/pdn.tcl
 
 $(PART)/place.inputs: $(PART)/2_2_pdn.odb flow/part/place.tcl flow/part/scan.tcl flow/part/checks.tcl $(PART_COMMON)
-$(PART)/3_place.odb: $(PART)/place.inputs
+# Placement stitches the scan chains and writes their order, which the top's scan stitching reads.
+$(PART)/3_place.odb $(PART)/scan_chains.tsv $(PART)/scan_chains.global.tsv &: $(PART)/place.inputs
 	OUT_DIR=$(PART) SDC_FILE=$(PART_SDC) $(RUN_OPENROAD) -log $(PART)/logs/3_place.log flow/part/place.tcl
 
 $(PART)/report.inputs: $(PART)/3_place.odb flow/part/report.tcl $(PART_COMMON)
