@@ -21,6 +21,8 @@ Run    What                                  Stage        WNS (ps)    TNS (ps)  
 14     top third pass                        routed       +12.0       0         +6.6 ps   0          0      18,556 cells, 2,761 um2
 15     partition fifth pass, equal straps    signed off   +42.7       0         +8.2 ps   0          0      24,219 cells, 3,370 um2
 15     top fourth pass, 2 um mesh            sign-off     +9.7        0         +6.7 ps   0          0      18,562 cells, 2,761 um2
+16     Release 1.0, partition, clean build   signed off   +42.7       0         +8.2 ps   0          0      24,219 cells, 3,370 um2
+16     Release 1.0, top, clean build         sign-off     +9.7        0         +6.7 ps   0          0      18,562 cells, 2,761 um2
 =====  ====================================  ===========  ==========  ========  ========  =========  =====  =====================
 
 Timing is at SS with 5% OCV and 28 ps of setup uncertainty, with ideal
