@@ -22,20 +22,22 @@ edge, the region SRAM at the east end, ports on the south edge. Both pictures
 are written from the final databases without the power grid (`make
 doc-pictures`).
 
-**The design is not signed off.** The partition was rebuilt by make from its
-power-grid stage. `make signoff` at the commit `Own checks: well taps in both
-GDS, primary outputs in scan capture` then found it up to date, built the top
-on it and ran the sign-off command and the project's own checks (runs/15). The partition's
-verdict is PASS, with 28 checks passed. The top's verdict is OPEN, with 29
-checks passed and timing clean in every mode and corner. Its one open item is
-the command's well check, which reports n-wells inside the partitions that it
-states it traces only to their pins. That is a fault of the command and stands
-in `signoff/pending` as `tool:`. The project's own well-tap check (`make
-check-well-taps`) stands in for it: it finds every n-well of the merged top
-GDS (3,210) and of the partition's GDS (487) touching a tap, and it fails when
-the taps of one n-well are removed. Of the project's own checks, every one
-passes on the final databases except scan wiring (4.37% against 3%), which
-also stands in `signoff/pending` with its cause. No release has been made yet.
+**Release 1.0 is not signed off.** It is the commit `81ea6d4` ("Makefile:
+partition placement names the scan-chain order files it writes"), built by
+one `make signoff` from a fresh clone with an empty build folder (runs/16):
+both levels from synthesis to GDS, the sign-off command on each and the
+project's own checks, in 3 h 38 min, with nothing stopped or run again. The
+partition's verdict is SIGNOFF PASS, with 28 checks passed. The top's
+verdict is SIGNOFF OPEN, with 29 checks passed and timing clean in every
+mode and corner. Its one open item is the command's well check, which
+reports n-wells inside the partitions that it states it traces only to
+their pins. That is a fault of the command and stands in `signoff/pending`
+as `tool:`. The project's own well-tap check (`make check-well-taps`)
+stands in for it: it finds every n-well of the merged top GDS (3,210) and
+of the partition's GDS (487) touching a tap, and it fails when the taps of
+one n-well are removed. Of the project's own checks, every one passes but
+scan wiring (4.37% against 3%), which also stands in `signoff/pending` with
+its cause.
 
 **RTL freeze.** The RTL is frozen at the commit that defined the event log's
 slot reads (`Define the event log's slot reads for every source code`). Later
@@ -43,30 +45,66 @@ RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets
 
-Figures are from the partition's fifth pass and the top's fourth pass
-(runs/15, built at the commit named above), measured by the sign-off command
-or by `make checks` on their final databases.
+Figures are from the Release 1.0 run (runs/16), measured by the sign-off
+command or by `make checks` on its final databases. Every one equals the
+figure of runs/15, which that run rebuilt exactly.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock at SS, 5% OCV, 28 ps uncertainty | 941 ps | partition +42.7 ps setup, +8.2 ps hold at FF; top +9.7 ps setup, +6.7 ps hold at FF (sign-off, extracted); flat across the hierarchy +3.9 ps setup at SS, +6.7 ps hold at FF | runs/15, `make check-flat-timing` |
-| All four modes timed clean | every mode and corner | both levels pass setup and hold in func, shift, capture and bist at SS, TT and FF, and so does flat timing | runs/15 |
+| Clock at SS, 5% OCV, 28 ps uncertainty | 941 ps | partition +42.7 ps setup, +8.2 ps hold at FF; top +9.7 ps setup, +6.7 ps hold at FF (sign-off, extracted); flat across the hierarchy +3.9 ps setup at SS, +6.7 ps hold at FF | runs/16, `make check-flat-timing` |
+| All four modes timed clean | every mode and corner | both levels pass setup and hold in func, shift, capture and bist at SS, TT and FF, and so does flat timing | runs/16 |
 | Throughput | at most 64 cycles a tile | 64.00 | bench `+test=workload` |
-| Partition size | about 24,000 cells | 20,280 synthesized (`CHANNELS` = 32), 24,219 routed | runs/15 |
-| Top size | about 13,000 cells | 14,752 synthesized, 18,562 routed | runs/15 |
-| Outline (goal set at RTL freeze) | partition 18,300 um2, top 104,600 um2 | 18,289 um2, 104,598 um2 | runs/15 |
+| Partition size | about 24,000 cells | 20,280 synthesized (`CHANNELS` = 32), 24,219 routed | runs/16 |
+| Top size | about 13,000 cells | 14,752 synthesized, 18,562 routed | runs/16 |
+| Outline (goal set at RTL freeze) | partition 18,300 um2, top 104,600 um2 | 18,289 um2, 104,598 um2 | runs/16 |
 | SLVT share | at most 25% of cells | partition 2.31%, top 1.13%, hierarchy 2.12%; none on flops or clock cells | `make check-slvt` |
 | Hold buffers | under 10% of cell area | partition 2.37%, top 2.43%, hierarchy 2.38% | `make check-hold-buffers` |
 | Partition utilization | 54% at the floorplan | 53.9% (57.6% final) | `make check-utilization` |
-| clk skew across the hierarchy | 100 ps | 47.5 ps SS, 41.4 ps TT, 37.9 ps FF (flat, final netlists and parasitics); sign-off's figure for the top 79.9 ps | `make check-skew`, runs/15 |
-| Clock-pin slew | sign-off, 60 ps at TT | partition 34.6 ps, top 24.7 ps | runs/15 |
+| clk skew across the hierarchy | 100 ps | 47.5 ps SS, 41.4 ps TT, 37.9 ps FF (flat, final netlists and parasitics); sign-off's figure for the top 79.9 ps | `make check-skew`, runs/16 |
+| Clock-pin slew | sign-off, 60 ps at TT | partition 34.6 ps, top 24.7 ps | runs/16 |
 | Scan chains | 40, longest at most 2% over the mean | 40 chains of 436-437 (+0.05%), 48 lockup latches; flush passes on the final netlists | `make check-chains`, `make check-scan-flush` |
 | Scan capture | at speed, every bit against the pre-layout netlist | passes at both levels in 4 patterns: 14,336 and 69,884 chain bits, 1,308 and 1,044 primary-output bits; thumbnail merge seen in all 40 banks, 39 of 39 observe registers toggled | `make check-scan-capture` |
-| Scan wiring | under 3% of signal wire length | not met: 4.37% across the hierarchy (partition 3.87%, top 6.06%, routed) | `make check-scan-wirelength`, runs/10, runs/15 |
-| Static IR drop | 3% a rail (0.5% partition, 2.5% top) | all-channel workload: partition 0.224% VDD, 0.180% VSS; top 1.17% VDD, 1.20% VSS; sum 1.39% VDD, 1.38% VSS. Memory test (each partition at its own 56.18 mW): partition 0.224%, 0.183%; top 1.18%, 1.21%; sum 1.40%, 1.39% | runs/15 |
+| Scan wiring | under 3% of signal wire length | not met: 4.37% across the hierarchy (partition 3.87%, top 6.06%, routed) | `make check-scan-wirelength`, runs/10, runs/16 |
+| Static IR drop | 3% a rail (0.5% partition, 2.5% top) | all-channel workload: partition 0.224% VDD, 0.180% VSS; top 1.17% VDD, 1.20% VSS; sum 1.39% VDD, 1.38% VSS. Memory test (each partition at its own 56.18 mW): partition 0.224%, 0.183%; top 1.18%, 1.21%; sum 1.40%, 1.39% | runs/16 |
 | Wells | every n-well tapped | 487 of 487 in the partition, 3,210 of 3,210 in the merged top | `make check-well-taps` |
 | March C- on every macro, TAP-driven | pass on the final netlist | passes on all 39 macros in gate simulation of the final netlists, and fails as it must with stuck bits | `make check-bist-sim` |
-| Bench mutants | 85% of 30, 70% of 20 in control | partition 100% and 85%; top 96.7% and 80% | runs/15 |
+| Bench mutants | 85% of 30, 70% of 20 in control | partition 100% and 85%; top 96.7% and 80% | runs/16 |
+
+## Release 1.0
+
+Release 1.0 was made by `make signoff SIGNOFF_JOBS=4 THREADS=4
+ROUTE_THREADS=8` in a fresh clone of its commit, whose build folder was
+empty, without `--record`, so the command's record check held every main
+figure to `runs/signoff.csv` (runs/15) and passed at both levels.
+
+| Run | Verdict |
+|---|---|
+| `pfd_part`, all-channel workload | SIGNOFF PASS, 28 checks passed |
+| `pfd_part`, memory test (`power`, `ir`, `lvs`) | 3 of 3 passed |
+| `pfd_top`, all-channel workload | SIGNOFF OPEN, 29 checks passed, open `lvs` (wells, `tool:`) |
+| `pfd_top`, memory test (`power`, `ir`) | 2 of 2 passed |
+| own checks (`make checks`) | all pass but scan wiring, 4.37% |
+| check self-tests (`make checks-selftest`, release databases) | 13 of 13 saw their check fail on the bad input |
+
+Two items stay open in `signoff/pending`:
+
+| Item | Figure | Cause |
+|---|---|---|
+| `pfd_top:lvs:wells` | 1,596 n-wells reported without a tap, all inside the partitions | a fault of the command, which states that it does not check inside a partition. `make check-well-taps` stands in |
+| `scan_wirelength` | 4.37% against 3% (partition 3.87%, top 6.06%) | the partition's flops lie about a micron apart along its chains, and the top's 40 chains run from the test pins on the south edge to the spine and back |
+
+The command's lock check was not applicable in the release run, since it
+looks for the lock beside the checkout and the clone sat elsewhere.
+`signoff lock` in this checkout at the same commit passes. The top's setup
+margin is thin (+9.7 ps, flat +3.9 ps), because its global-route and ECO
+stages read the constraints before the parasitics, so the port budgets' reference
+register is chosen there without wires and the ECO sees the pixel input
+paths 11 ps better than sign-off does (runs/16).
+
+`make handoff` builds the hand-off views of both levels from the release
+databases: GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF per corner
+and the SDC of each mode, 26 files. runs/16 lists each with its size and
+sha256. The files are not committed.
 
 ## Layout of the repository
 
