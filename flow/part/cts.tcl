@@ -139,17 +139,18 @@ foreach bank $banks {
     [get_full_name $cell] [$best getName] [expr {$reference - [arrival_at_ff $clock_pin]}] [llength $arrivals]]
 }
 
-# CONSTRAINTS AFTER THE TREE
-# The port budgets count from the mean register arrival, which only the built tree gives.
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
-
 # LEGALIZATION
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0
 estimate_parasitics -placement
+
+# CONSTRAINTS AFTER THE TREE
+# The port budgets count from the mean register arrival, which only the built tree gives. The
+# constraints are read after the parasitics, so that the arrival is measured on the wires that are timed.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
 
 report_corners "after the tree"
 report_clock_arrival "after the tree"

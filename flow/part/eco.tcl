@@ -7,9 +7,6 @@ source [file join [file dirname [info script]] eco_nets.tcl]
 # The router reads the routed block from the database. Nets that keep their wires count as routed,
 # and its first three passes route only the nets whose wires were removed below.
 read_db $out/5_route.odb
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
 restrict_cells
 set_parasitics
 
@@ -19,18 +16,31 @@ set_parasitics
 foreach corner $corners {
   read_spef -corner $corner $out/5_route.spef
 }
+
+# CONSTRAINTS
+# Read after the parasitics, as sign-off reads them, so that the port budgets count from the
+# register arrival on the extracted wires.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
 report_corners "routed, before the ECO"
 report_check_types -max_slew -max_capacitance -violators
 
 set before [cell_state]
 
 # REPAIR
-# Global routing is rebuilt first, so that repaired nets get routed estimates. The hold margin
-# covers the few ps that hold inside the block reads worse in flat timing at the top.
+# Global routing is rebuilt first, so that repaired nets get routed estimates.
+#
+# Margins. With the constraints read after the parasitics, this stage's view of release 1.0's routed
+# block (6_final) read the 20 worst setup endpoints at SS within 0.4 ps of sign-off's, on the
+# pessimistic side, and every one of the 1,000 worst hold endpoints at FF within 0.3 ps, on the
+# optimistic side. Setup keeps the block's 40 ps target and 2 ps for the nets that this stage routes
+# again. Hold keeps the 5 ps target, the 0.3 ps, and about 2.5 ps because hold inside the block can
+# read a few ps worse in flat timing at the top.
 set_global_routing_layer_adjustment M2-M6 0.25
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 5
-repair_timing -setup -setup_margin 5 -skip_gate_cloning
+repair_timing -setup -setup_margin 42 -skip_gate_cloning
 repair_timing -hold -hold_margin 8
 place_changed_cells $before
 

@@ -16,6 +16,13 @@ set_parasitics
 set_global_routing_layer_adjustment M2-M6 0.25
 global_route -congestion_report_file $out/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# CONSTRAINTS ON ROUTED WIRES
+# The router takes the clock nets from the constraints read above. The port budgets count from the
+# mean register arrival, so the constraints are read again after the parasitics, as sign-off reads
+# them, and whenever the wires are estimated anew.
+read_constraints
+set_propagated_clock [all_clocks]
 report_corners "at global route"
 
 # REPAIR ON ROUTED WIRES
@@ -36,6 +43,8 @@ set_placement_padding -global -left 0 -right 0
 global_route -end_incremental -congestion_report_file $out/5_1_congestion_repair.rpt
 global_connect
 estimate_parasitics -global_routing
+read_constraints
+set_propagated_clock [all_clocks]
 
 report_corners "after repair at global route"
 check_cell_mix

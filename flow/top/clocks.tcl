@@ -16,6 +16,15 @@ proc arrival_at {pin clock} {
 }
 
 # {corner {count min mean max}} over the top's own registers and latches on one clock.
+# PORT BUDGET REFERENCES
+# The register that each port budget counts from, as the constraints just read chose it.
+proc report_budget_references {stage} {
+  foreach clock {clk ring_clk tck} {
+    set pin [lindex [at_mean_arrival $clock] end]
+    puts "Port budgets $stage: $clock counts from [get_full_name $pin]"
+  }
+}
+
 proc register_arrival {clock} {
   lassign [::clock_arrival::measure $clock] name pins means
   set times {}

@@ -83,16 +83,18 @@ foreach inst $rams {
   incr index
 }
 
+# LEGALIZATION
+detailed_placement
+estimate_parasitics -placement
+
 # CONSTRAINTS AFTER THE TREE
-# The port budgets count from the mean register arrival, which only the built tree gives.
+# The port budgets count from the mean register arrival, which only the built tree gives. The
+# constraints are read after the parasitics, so that the arrival is measured on the wires that are timed.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 model_part_clock_pins
-
-# LEGALIZATION
-detailed_placement
-estimate_parasitics -placement
+report_budget_references "after the tree"
 report_corners "after the tree"
 report_clock_tree "after the tree" $out/reports/4_cts.clock_tree.rpt
 

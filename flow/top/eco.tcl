@@ -10,9 +10,6 @@ source [file dirname [info script]]/../part/eco_nets.tcl
 # and its first three passes route only the nets whose wires were removed below.
 read_db $out/5_route.odb
 read_corners
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
 restrict_cells
 set_parasitics
 
@@ -20,7 +17,15 @@ set_parasitics
 foreach corner $corners {
   read_spef -corner $corner $out/5_route.spef
 }
+
+# CONSTRAINTS
+# Read after the parasitics, as sign-off reads them, so that the port budgets count from the
+# register arrival on the extracted wires.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 model_part_clock_pins
+report_budget_references "routed, before the ECO"
 report_corners "routed, before the ECO"
 report_check_types -max_slew -max_capacitance -violators
 
@@ -29,11 +34,19 @@ set before [cell_state]
 # REPAIR
 # No wire length limit: one of 80 um put 569 BUFx2 buffers on 514 long wires of the third top, and
 # the reset's path from rst_n to the pixel ready ports went from +12 ps before the ECO to -80 ps.
+#
+# Margins. With the constraints read after the parasitics, this stage's view of release 1.0's routed
+# top (6_final) read every one of the 200 worst setup endpoints at SS within 0.3 ps of sign-off's, on
+# the pessimistic side, and the 1,000 worst hold endpoints at FF equal to sign-off's. The setup margin
+# is therefore set by the targets: 30 ps at the top, and 25 ps in flat timing, which read the worst
+# pixel input 5.8 ps below the top's own timing (its reference register is the mean over the
+# partitions' registers too). That asks for 31 ps here, and 4 more are kept for the nets that this
+# stage routes again. Hold keeps the 5 ps target and 1 ps for the rerouting.
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 5
-repair_timing -setup -setup_margin 5 -skip_gate_cloning
-repair_timing -hold -hold_margin 5
+repair_timing -setup -setup_margin 35 -skip_gate_cloning
+repair_timing -hold -hold_margin 6
 restore_sequential_vt
 place_changed_cells $before
 

@@ -39,6 +39,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 model_part_clock_pins
+report_budget_references "routed and extracted"
 
 # FINAL TIMING
 report_corners "routed and extracted"

@@ -19,7 +19,17 @@ set_parasitics
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_report_file $out/reports/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# CONSTRAINTS ON ROUTED WIRES
+# The router takes the clock nets from the constraints read above. The port budgets count from the
+# mean register arrival, which constraints read before the parasitics measure on wire-less clock
+# nets. On release 1.0's routed top that chose a reference register 11 ps earlier than sign-off's,
+# and the pixel inputs read 11 ps better than at sign-off. The constraints are therefore read again
+# after the parasitics, and whenever the wires are estimated anew.
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 model_part_clock_pins
+report_budget_references "at global route"
 report_corners "at global route"
 
 # REPAIR ON ROUTED WIRES
@@ -41,7 +51,10 @@ detailed_placement
 global_route -congestion_report_file $out/reports/5_1_congestion_repair.rpt
 global_connect
 estimate_parasitics -global_routing
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 model_part_clock_pins
+report_budget_references "after repair at global route"
 report_corners "after repair at global route"
 report_clock_tree "at global route" $out/reports/5_1_grt.clock_tree.rpt
 check_cell_mix

@@ -38,11 +38,14 @@ module pfd_skid_slice #(
   end
 
   // DATA
+  // The skid register loads on every cycle in which it is empty, and is read only once skid_valid
+  // is set. Its load enable is then the registered in_ready, so in_valid, which comes from a pin,
+  // no longer fans out to the enable of every data bit.
   always_ff @(posedge clk) begin
     if (advance) begin
       out_data <= skid_valid ? skid_data : in_data;
     end
-    if (take & ~advance) begin
+    if (in_ready) begin
       skid_data <= in_data;
     end
   end
