@@ -161,8 +161,12 @@ report_clock_skew -hold -scenes FF
 # REPAIR
 # Setup is repaired at SS and hold at FF in the same session. Sign-off extracts and times each corner
 # alone, and the block's hold reads a few ps worse inside the top, so hold is repaired with a margin.
+# Hold repair puts its delay on the first driver of a path where setup allows it, which for an input
+# port is the port itself. On res_ready that put a 31 ps buffer ahead of the record queue's load
+# enables, which then missed the 40 ps setup goal by 2 ps. Hold repair therefore keeps the 45 ps of
+# setup that global route repairs to, so that such a delay goes nearer the hold endpoints.
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 10 -setup_margin 45
 report_design_area
 
 set_placement_padding -global -left 1 -right 1

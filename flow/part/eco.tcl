@@ -45,16 +45,8 @@ repair_timing -hold -hold_margin 8
 place_changed_cells $before
 
 # ROUTING OF THE CHANGED NETS
-set touched [changed_nets $before]
 set_thread_count $::env(ROUTE_THREADS)
-foreach net $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "ECO: [llength [changed_cells $before]] cells new, resized or moved; [llength $touched] nets unrouted"
-global_route -end_incremental
-global_connect
-detailed_route -output_drc $out/5_2_eco_drc.rpt -verbose 1
+route_eco [changed_cells $before] [changed_nets $before] $out/5_2_eco_drc.rpt
 check_route_drc $out/5_2_eco_drc.rpt
 
 # CHECKS

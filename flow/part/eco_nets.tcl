@@ -50,6 +50,81 @@ proc changed_nets {before} {
   return [dict values $nets]
 }
 
+# Signal nets of every cell within distance (um) of a changed cell, clock nets left out.
+proc nearby_nets {cells distance} {
+  set block [ord::get_db_block]
+  set margin [expr {round($distance * [$block getDbUnitsPerMicron])}]
+  set boxes {}
+  foreach inst $cells {
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set x1 [$box xMax]
+    set y1 [$box yMax]
+    set near 0
+    foreach area $boxes {
+      lassign $area ax0 ay0 ax1 ay1
+      if {$x0 < $ax1 && $x1 > $ax0 && $y0 < $ay1 && $y1 > $ay0} {
+        set near 1
+        break
+      }
+    }
+    if {!$near} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      dict set nets [$net getName] $net
+    }
+  }
+  return [dict values $nets]
+}
+
+# ROUTING OF AN ECO
+# The changed nets lose their wires and are routed again, with the nets of the cells that touch a
+# changed cell. Detailed routing can still stop with DRT-1231 on a pin of an untouched cell whose net it
+# rips up to clear a violation. The nets of each cell named so then lose their wires too, and the
+# routing runs again, up to five times.
+proc route_eco {changed nets drc_report} {
+  set block [ord::get_db_block]
+  set routed [dict create]
+  foreach net [concat $nets [nearby_nets $changed 0.5]] {
+    dict set routed [$net getName] $net
+  }
+  for {set attempt 0} {1} {incr attempt} {
+    if {$attempt > 0} { global_route -start_incremental }
+    foreach net [dict values $routed] {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    puts "ECO: [llength $changed] cells new, resized or moved; [dict size $routed] nets unrouted"
+    global_route -end_incremental
+    global_connect
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} return
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+    if {$attempt == 4 || ![string match *DRT-1231* $message] || ![llength $pins]} { error $message }
+    foreach {line pin} $pins {
+      regexp {^(.*[^\\])/[^/]+$} $pin -> name
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} { error "DRT-1231 names $pin, whose cell $name is not found" }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        dict set routed [$net getName] $net
+      }
+      puts "ECO: no access point on $pin, so the nets of $name are routed again"
+    }
+  }
+}
+
 proc check_route_drc {report} {
   set violations 0
   if {[file exists $report]} {

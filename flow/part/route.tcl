@@ -36,7 +36,7 @@ repair_timing -setup -setup_margin 45
 # pass, so slew is repaired once more. What routing then adds to slew and hold is repaired by the
 # ECO on extracted parasitics below; a hold margin of 20 ps here put 1,831 hold buffers in.
 repair_design -slew_margin 20 -cap_margin 10
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 10 -setup_margin 45
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0

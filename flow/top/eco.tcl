@@ -37,30 +37,24 @@ set before [cell_state]
 #
 # Margins. With the constraints read after the parasitics, this stage's view of release 1.0's routed
 # top (6_final) read every one of the 200 worst setup endpoints at SS within 0.3 ps of sign-off's, on
-# the pessimistic side, and the 1,000 worst hold endpoints at FF equal to sign-off's. The setup margin
-# is therefore set by the targets: 30 ps at the top, and 25 ps in flat timing, which read the worst
-# pixel input 5.8 ps below the top's own timing (its reference register is the mean over the
-# partitions' registers too). That asks for 31 ps here, and 4 more are kept for the nets that this
-# stage routes again. Hold keeps the 5 ps target and 1 ps for the rerouting.
+# the pessimistic side, and the 1,000 worst hold endpoints at FF equal to sign-off's. What this stage
+# cannot see is the routing of the nets that it changes, which it times on global-route estimates. On
+# the first top built with this stage (on release 1.0's partition, 1,328 nets routed again), the
+# finishing stage read the worst setup 12.3 ps and the worst hold 4.1 ps below what this stage had
+# repaired to (35.0 and 6.1 ps). The margins are the targets plus those: 30 + 12.3 ps for setup and
+# 5 + 4.1 ps for hold, rounded up.
+# Flat timing reads the pixel inputs about 6 ps below the top, and the 45 ps cover that too.
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 5
-repair_timing -setup -setup_margin 35 -skip_gate_cloning
-repair_timing -hold -hold_margin 6
+repair_timing -setup -setup_margin 45 -skip_gate_cloning
+repair_timing -hold -hold_margin 10
 restore_sequential_vt
 place_changed_cells $before
 
 # ROUTING OF THE CHANGED NETS
-set touched [changed_nets $before]
-foreach net $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "ECO: [llength [changed_cells $before]] cells new, resized or moved; [llength $touched] nets unrouted"
-global_route -end_incremental
-global_connect
 set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc $out/reports/5_2_eco_drc.rpt -verbose 1
+route_eco [changed_cells $before] [changed_nets $before] $out/reports/5_2_eco_drc.rpt
 set_thread_count $::env(THREADS)
 check_route_drc $out/reports/5_2_eco_drc.rpt
 
