@@ -23,6 +23,10 @@ Run    What                                  Stage        WNS (ps)    TNS (ps)  
 15     top fourth pass, 2 um mesh            sign-off     +9.7        0         +6.7 ps   0          0      18,562 cells, 2,761 um2
 16     Release 1.0, partition, clean build   signed off   +42.7       0         +8.2 ps   0          0      24,219 cells, 3,370 um2
 16     Release 1.0, top, clean build         sign-off     +9.7        0         +6.7 ps   0          0      18,562 cells, 2,761 um2
+17     partition, constraints read later     ECO          +37.8       --        --        0          --     ECO routing stopped (DRT-1231)
+17     partition, hold repair keeps setup    signed off   +42.5       0         +8.6 ps   0          0      24,213 cells, 3,368 um2
+17     top on release 1.0's partition        routed       +22.7       0         +3.0 ps   0          0      exploration, ECO 35 / 6 ps
+17     top, development                      routing      -40.5 grt   -90.2     +1.6 ps   0          1      detailed routing stopped
 =====  ====================================  ===========  ==========  ========  ========  =========  =====  =====================
 
 Timing is at SS with 5% OCV and 28 ps of setup uncertainty, with ideal

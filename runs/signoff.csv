@@ -1,17 +1,17 @@
 name,figure,value
 pfd_part,bench_cycles_per_tile,64
-pfd_part,cell_area_um2,3369.67
+pfd_part,cell_area_um2,3367.72
 pfd_part,core_area_um2,18174.8
 pfd_part,die_area_um2,18289.2
 pfd_part,excepted_endpoints,0
 pfd_part,exceptions,12
-pfd_part,hold_slack_ns,0.008238
+pfd_part,hold_slack_ns,0.008576
 pfd_part,period_ns,0.941
-pfd_part,power_mw,55.7757
-pfd_part,setup_slack_ns,0.042686
+pfd_part,power_mw,55.7742
+pfd_part,setup_slack_ns,0.04251
 pfd_part,synth_cells,20280
 pfd_part,timed_endpoints,32185
-pfd_part,wire_length_um,185217
+pfd_part,wire_length_um,185224
 pfd_top,bench_cycles_per_tile,64
 pfd_top,cell_area_um2,2760.65
 pfd_top,core_area_um2,102753

@@ -106,6 +106,41 @@ databases: GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF per corner
 and the SDC of each mode, 26 files. runs/16 lists each with its size and
 sha256. The files are not committed.
 
+## Toward release 1.1
+
+Release 1.1 is to take back the top's setup margin at the same clock
+(targets: top setup at least +30 ps at SS in func, capture and bist, flat
+timing at least +25 ps, hold at least +5 ps at FF everywhere, the
+partition no worse than +40 ps, every other figure held). Its development
+run is runs/17, on the flow of commit `edbf419`. It is not a release: the
+release comes from one clean `make signoff` of its commit, and has not
+been run. `runs/signoff.csv` holds this run's partition figures and still
+release 1.0's top figures, so a sign-off run of the top fails its record
+check until the top's development run is signed off with `--record`.
+
+The flow now reads the constraints after the parasitics in every timed
+stage, so the register that each port budget counts from is chosen on the
+wires being timed, as at sign-off. Timed that way, the ECO's view of
+release 1.0's final databases equals sign-off's within 0.4 ps on the
+critical endpoints. The skid slice at each pixel port loads its skid
+register on its registered ready, so no pixel pin fans out to a load
+enable. Hold repair at the partition's clock tree and global route keeps
+45 ps of setup, and the ECO's routing recovers from the router's DRT-1231.
+On the first top built so, the worst paths are no longer the pixel inputs
+but the event port's ready, which fans out to the event queue's load
+enables, and the test-mode reset's path to the pixel ready ports in
+capture mode, which the ECO's repair does not count (runs/17).
+
+| Target | Release 1.0 (runs/16) | Development run (runs/17) |
+|---|---|---|
+| Partition verdict | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed |
+| Partition setup at SS, hold at FF (sign-off) | +42.7 ps, +8.2 ps | +42.5 ps, +8.6 ps |
+| Partition power, IR drop (all-channel) | 55.78 mW, 0.224% / 0.180% | 55.77 mW, 0.224% / 0.180% |
+| Partition clock-pin slew at TT | 34.6 ps | 28.6 ps |
+| Top setup at SS, hold at FF | +9.7 ps, +6.7 ps (sign-off) | not reached: the development top's detailed routing ended with one M3 spacing violation and the stage failed (runs/17). A first top built with the new flow on release 1.0's partition views read +22.7 ps setup (capture mode, `rst_n` to `pix3_tready`; func and bist +38.3 ps) and +3.0 ps hold (shift) at sign-off |
+| Flat timing, setup at SS | +3.9 ps | not run on the development run; +23.3 ps on that first top (event port) |
+| Worst pixel input path (sign-off) | +9.7 ps | +68.4 ps on that first top |
+
 ## Layout of the repository
 
 | Folder | Contents |
