@@ -135,6 +135,59 @@ proc hang_clock_pin {inst nets clock target corner master name} {
   return $best_arrival
 }
 
+# MOVING A REGISTER CLOCK PIN
+# The pin is tried on each of the nets whose drivers lie nearest it, and stays on the one that
+# brings it nearest its target arrival at one corner.
+proc move_clock_pin {inst nets clock target corner} {
+  set iterm [$inst findITerm CLK]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set ranked {}
+  foreach entry $nets {
+    lassign $entry net net_x net_y
+    lappend ranked [list [expr {abs($net_x - $pin_x) + abs($net_y - $pin_y)}] $net]
+  }
+  set pin [pin_of $inst CLK]
+  set best ""
+  foreach entry [lrange [lsort -integer -index 0 $ranked] 0 15] {
+    set candidate [lindex $entry 1]
+    $iterm disconnect
+    $iterm connect $candidate
+    estimate_parasitics -placement
+    set arrival [dict get [arrival_at $pin $clock] $corner]
+    if {$best eq "" || abs($arrival - $target) < abs($best_arrival - $target)} {
+      set best $candidate
+      set best_arrival $arrival
+    }
+  }
+  $iterm disconnect
+  $iterm connect $best
+  estimate_parasitics -placement
+  return $best_arrival
+}
+
+# PORT REGISTERS
+# Registers that take a port's data through logic, or drive an output through logic.
+proc port_registers {ports} {
+  set registers {}
+  foreach port $ports {
+    if {[get_property $port direction] eq "input"} {
+      set pins [get_fanout -from $port -endpoints_only -flat]
+    } else {
+      set driver [get_pins -of_objects [get_nets [get_full_name $port]] -filter "direction == output"]
+      set inputs [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+      if {![llength $inputs]} continue
+      set pins [get_fanin -to $inputs -startpoints_only -flat]
+    }
+    foreach pin $pins {
+      if {[get_property $pin is_port]} continue
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {[$inst findITerm CLK] eq "NULL" || [[$inst getMaster] getType] eq "BLOCK"} continue
+      dict set registers [$inst getName] $inst
+    }
+  }
+  return [dict values $registers]
+}
+
 # CLOCK TRUNK
 # The trunk runs from the clk port to the centre of the spine, midway between the partitions'
 # clock pins. From there one branch per side feeds a pair of partition pins, and branches of

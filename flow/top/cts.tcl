@@ -83,6 +83,29 @@ foreach inst $rams {
   incr index
 }
 
+# PORT REGISTERS ON THE TREE
+# Sign-off holds the clk port registers within 5% of the period of their mean arrival at every
+# corner. The builder can leave a sink on an upper level of its tree: in two builds of this top,
+# stream 0's pin-slice valid register hung on a first-level buffer of tap 0 and arrived 41 ps
+# before the port registers' mean at SS, and 48 ps at sign-off, one over the limit. A port
+# register more than 20 ps from the mean at SS moves to the nearby tree net that brings it
+# nearest the mean.
+set port_skew_limit 20.0
+set port_registers [port_registers [get_ports {pix* evt_*}]]
+set arrivals {}
+foreach inst $port_registers {
+  dict set arrivals $inst [dict get [arrival_at [pin_of $inst CLK] clk] SS]
+}
+set port_mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+puts [format "Clock: %d port registers, mean %.1f ps at SS, from %.1f to %.1f ps" [dict size $arrivals] \
+  $port_mean [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]]]
+dict for {inst arrival} $arrivals {
+  if {abs($arrival - $port_mean) <= $port_skew_limit} continue
+  set moved [move_clock_pin $inst $tree clk $port_mean SS]
+  puts [format "Clock: %s moved from %+.1f to %+.1f ps of the port registers' mean at SS" \
+    [plain_name $inst] [expr {$arrival - $port_mean}] [expr {$moved - $port_mean}]]
+}
+
 # LEGALIZATION
 detailed_placement
 estimate_parasitics -placement
