@@ -106,11 +106,24 @@ $(PART)/5_route.spef: $(PART)/extract.inputs
 # The nets whose wires the ECO changed, shape by shape.
 REROUTED_NETS = $(OPENROAD) -python -no_init -exit scripts/rerouted_nets.py
 
+# ECO ATTEMPTS
+# An ECO whose routing stops on a pin without access point writes the cell to LEVEL/5_2_eco.access and
+# fails. It then runs again in a new session, up to five times, as long as each attempt adds a cell.
+# $(1) level folder, $(2) OpenROAD command with its environment, $(3) script.
+define eco_attempts
+rm -f $(1)/5_2_eco.access; \
+for attempt in 1 2 3 4 5; do \
+  cells=$$(cat $(1)/5_2_eco.access 2>/dev/null | wc -l); \
+  $(2) -log $(1)/logs/5_2_eco.log $(3) && break; \
+  test $$attempt -lt 5 && test $$(cat $(1)/5_2_eco.access 2>/dev/null | wc -l) -gt $$cells || exit 1; \
+  mv $(1)/logs/5_2_eco.log $(1)/logs/5_2_eco_attempt$$attempt.log; \
+done
+endef
+
 $(PART)/eco.inputs: $(PART)/5_route.odb $(PART)/5_route.spef flow/part/eco.tcl flow/part/eco_nets.tcl flow/part/checks.tcl scripts/rerouted_nets.py \
   $(PART_CORNERS) $(PART_COMMON)
 $(PART)/5_2_eco.odb: $(PART)/eco.inputs
-	THREADS=$(THREADS) ROUTE_THREADS=$(ROUTE_THREADS) OUT_DIR=$(PART) SDC_FILE=$(PART_SDC) \
-	  $(RUN_OPENROAD) -log $(PART)/logs/5_2_eco.log flow/part/eco.tcl
+	$(call eco_attempts,$(PART),THREADS=$(THREADS) ROUTE_THREADS=$(ROUTE_THREADS) OUT_DIR=$(PART) SDC_FILE=$(PART_SDC) $(RUN_OPENROAD),flow/part/eco.tcl)
 	$(REROUTED_NETS) $(PART)/5_route.odb $(PART)/5_2_eco.odb > $(PART)/logs/5_2_eco_rerouted.log && cat $(PART)/logs/5_2_eco_rerouted.log
 
 $(PART)/final.inputs: $(PART)/5_2_eco.odb flow/part/finish.tcl flow/part/checks.tcl $(PART_CORNERS) $(PART_COMMON)

@@ -46,7 +46,7 @@ place_changed_cells $before
 
 # ROUTING OF THE CHANGED NETS
 set_thread_count $::env(ROUTE_THREADS)
-route_eco [changed_cells $before] [changed_nets $before] $out/5_2_eco_drc.rpt
+route_eco [changed_cells $before] [changed_nets $before] $out/5_2_eco_drc.rpt $out/5_2_eco.access
 check_route_drc $out/5_2_eco_drc.rpt
 
 # CHECKS

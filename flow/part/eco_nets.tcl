@@ -88,41 +88,52 @@ proc nearby_nets {cells distance} {
 # ROUTING OF AN ECO
 # The changed nets lose their wires and are routed again, with the nets of the cells that touch a
 # changed cell. Detailed routing can still stop with DRT-1231 on a pin of an untouched cell whose net it
-# rips up to clear a violation. The nets of each cell named so then lose their wires too, and the
-# routing runs again, up to five times.
-proc route_eco {changed nets drc_report} {
+# rips up to clear a violation. The cell is then written to the access file and the stage stops; make
+# runs it again in a new session, which routes that cell's nets as well. A second detailed_route in the
+# session that the error left behind ended the top's ECO at 875 violations that did not fall.
+proc route_eco {changed nets drc_report access_file} {
   set block [ord::get_db_block]
   set routed [dict create]
+  set stopped {}
+  if {[file exists $access_file]} {
+    set channel [open $access_file]
+    set stopped [split [string trim [read $channel]] "\n"]
+    close $channel
+  }
+  foreach name $stopped {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "$access_file names $name, which is not found" }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      dict set routed [$net getName] $net
+    }
+  }
   foreach net [concat $nets [nearby_nets $changed 0.5]] {
     dict set routed [$net getName] $net
   }
-  for {set attempt 0} {1} {incr attempt} {
-    if {$attempt > 0} { global_route -start_incremental }
-    foreach net [dict values $routed] {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-    puts "ECO: [llength $changed] cells new, resized or moved; [dict size $routed] nets unrouted"
-    global_route -end_incremental
-    global_connect
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
-    set text [utl::teeStringEnd]
-    if {!$failed} return
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-    if {$attempt == 4 || ![string match *DRT-1231* $message] || ![llength $pins]} { error $message }
-    foreach {line pin} $pins {
-      regexp {^(.*[^\\])/[^/]+$} $pin -> name
-      set inst [$block findInst $name]
-      if {$inst eq "NULL"} { error "DRT-1231 names $pin, whose cell $name is not found" }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        dict set routed [$net getName] $net
-      }
-      puts "ECO: no access point on $pin, so the nets of $name are routed again"
-    }
+  foreach net [dict values $routed] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
+  puts "ECO: [llength $changed] cells new, resized or moved; [dict size $routed] nets unrouted"
+  global_route -end_incremental
+  global_connect
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+  set text [utl::teeStringEnd]
+  if {!$failed} return
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+  if {![string match *DRT-1231* $message] || ![llength $pins]} { error $message }
+  set channel [open $access_file a]
+  foreach {line pin} $pins {
+    regexp {^(.*[^\\])/[^/]+$} $pin -> name
+    if {[$block findInst $name] eq "NULL"} { error "DRT-1231 names $pin, whose cell $name is not found" }
+    puts $channel $name
+    puts "ECO: no access point on $pin, so the stage runs again with the nets of $name"
+  }
+  close $channel
+  error "detailed routing stopped on a pin without access point"
 }
 
 proc check_route_drc {report} {

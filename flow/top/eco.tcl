@@ -54,7 +54,7 @@ place_changed_cells $before
 
 # ROUTING OF THE CHANGED NETS
 set_thread_count $::env(ROUTE_THREADS)
-route_eco [changed_cells $before] [changed_nets $before] $out/reports/5_2_eco_drc.rpt
+route_eco [changed_cells $before] [changed_nets $before] $out/reports/5_2_eco_drc.rpt $out/5_2_eco.access
 set_thread_count $::env(THREADS)
 check_route_drc $out/reports/5_2_eco_drc.rpt
 

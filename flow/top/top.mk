@@ -85,7 +85,7 @@ $(TOP)/5_route.spef: $(TOP)/extract.inputs
 
 $(TOP)/eco.inputs: $(TOP)/5_route.odb $(TOP)/5_route.spef flow/top/eco.tcl flow/part/eco_nets.tcl scripts/rerouted_nets.py $(TOP_STAGE)
 $(TOP)/5_2_eco.odb: $(TOP)/eco.inputs
-	$(TOP_STAGE_RUN) -log $(TOP)/logs/5_2_eco.log flow/top/eco.tcl
+	$(call eco_attempts,$(TOP),$(TOP_STAGE_RUN),flow/top/eco.tcl)
 	$(REROUTED_NETS) $(TOP)/5_route.odb $(TOP)/5_2_eco.odb > $(TOP)/logs/5_2_eco_rerouted.log && cat $(TOP)/logs/5_2_eco_rerouted.log
 
 $(TOP)/final.inputs: $(TOP)/5_2_eco.odb flow/top/finish.tcl $(TOP_STAGE)
