@@ -46,6 +46,17 @@ set before [cell_state]
 # Flat timing reads the pixel inputs about 6 ps below the top, and the 45 ps cover that too.
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -start_incremental
+
+# TIE CELLS
+# Synthesis leaves one tie cell of each kind for the whole top, and repair_design does not buffer a
+# tie net. On runs/19's top the TIELO cell stood 200 um from the buffers of the 34 constant event-port
+# outputs at the east edge, whose inputs saw 363 ps of slew at sign-off against the 320 ps limit.
+# Every load gets a tie cell of its own beside it.
+foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout -separation 0.5 $library/$cell/$port
+}
+
 repair_design -slew_margin 10 -cap_margin 5
 repair_timing -setup -setup_margin 45 -skip_gate_cloning
 repair_timing -hold -hold_margin 10
