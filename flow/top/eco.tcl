@@ -42,7 +42,10 @@ set before [cell_state]
 # the first top built with this stage (on release 1.0's partition, 1,328 nets routed again), the
 # finishing stage read the worst setup 12.3 ps and the worst hold 4.1 ps below what this stage had
 # repaired to (35.0 and 6.1 ps). The margins are the targets plus those: 30 + 12.3 ps for setup and
-# 5 + 4.1 ps for hold, rounded up.
+# 5 + 4.1 ps for hold, rounded up. On runs/19's top the hold margin of 10 ps then left shift hold at
+# FF at +4.8 ps at sign-off (scan_in[11] to the SI pin of u_alarm/status_reg[3], behind the hold
+# buffers that this stage had added), the flow's view at finishing reading +3.9 against this stage's
+# +10.1: a drop of 6.2 ps, so the hold margin is 5 + 6.2 ps, rounded up.
 # Flat timing reads the pixel inputs about 6 ps below the top, and the 45 ps cover that too.
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -start_incremental
@@ -59,7 +62,7 @@ foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
 
 repair_design -slew_margin 10 -cap_margin 5
 repair_timing -setup -setup_margin 45 -skip_gate_cloning
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 12
 restore_sequential_vt
 place_changed_cells $before
 
