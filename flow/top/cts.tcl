@@ -83,6 +83,39 @@ foreach inst $rams {
   incr index
 }
 
+# FLOPS ON UPPER LEVELS OF THE TREE
+# The builder can also hang a flop on a net that drives further tree buffers, a stage or two ahead
+# of the flops around it. On runs/19's top u_event_log/write_data_reg[14] hung so on a first-level
+# buffer of tap 4, 57 ps before the top's flop mean at SS, and set the top's flop spread at 89 ps
+# (58 ps without it). Every such flop moves to the nearby leaf net that brings it nearest the mean.
+set leaf_nets {}
+set upper_flops {}
+foreach entry $tree {
+  set buffers 0
+  set flops {}
+  foreach iterm [[lindex $entry 0] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[regexp {^(BUF|INV)} $master]} {
+      incr buffers
+    } elseif {[regexp {^(SDF|DFF)} $master]} {
+      lappend flops [$iterm getInst]
+    }
+  }
+  if {$buffers} {
+    lappend upper_flops {*}$flops
+  } else {
+    lappend leaf_nets $entry
+  }
+}
+set flop_mean [lindex [dict get [register_arrival clk] SS] 2]
+foreach inst $upper_flops {
+  set arrival [dict get [arrival_at [pin_of $inst CLK] clk] SS]
+  set moved [move_clock_pin $inst $leaf_nets clk $flop_mean SS]
+  puts [format "Clock: %s moved off an upper tree level, from %+.1f to %+.1f ps of the flops' mean at SS" \
+    [plain_name $inst] [expr {$arrival - $flop_mean}] [expr {$moved - $flop_mean}]]
+}
+
 # PORT REGISTERS ON THE TREE
 # Sign-off holds the clk port registers within 5% of the period of their mean arrival at every
 # corner. The builder can leave a sink on an upper level of its tree: in two builds of this top,
