@@ -443,7 +443,15 @@ Clock
 Skew at most 100 ps across the hierarchy at each corner. The top balances
 its own sinks to the partition's insertion delay from its clock pin. SRAM
 clock pins lead the registers that drive them, so that at the fast corner
-most of the macros' 50 ps hold is met without buffers.
+most of the macros' 50 ps hold is met without buffers. The top's ``clk``
+port registers must arrive within 5% of the period of their mean at every
+corner, the limit of sign-off's port skew. The tree builder can leave a
+single sink on an upper level of its tree, a stage or two ahead of the
+sinks around it. The top's clock tree stage therefore moves every flop on
+a net that also drives tree buffers to the nearby leaf net that brings it
+closest to the top's flop mean at SS, and then any port register more than
+20 ps from the port registers' mean to the nearby tree net that brings it
+closest to that mean.
 
 Cells
 ~~~~~
