@@ -30,6 +30,10 @@ Run    What                                  Stage        WNS (ps)    TNS (ps)  
 18     top, handshakes and event queue       routing      -32.7 grt   --        +8.7 ps   0          --     stopped for the pin register
 18     top, pin register                     routed       -13.3 grt   -16.8     +7.0 ps   0          0      2 supply vias removed
 18     top, pin register, tie net misnamed   sign-off     +46.8       0         +8.4 ps   0          0      2,693 um2, not signed off
+19     top, port register moved (dev14)      sign-off     +46.0       0         +4.8 ps   0          0      electrical failed (tie net)
+19     top, a tie cell per load (dev15)      sign-off     +44.2       0         +6.2 ps   0          --     timing and electrical only
+19     top, ECO hold margin 12 ps (dev16)    sign-off     +42.3       0         +6.2 ps   0          0      2,703 um2, OPEN on wells
+19     top, upper-level flops moved (dev17)  sign-off     +40.3       0         +11.6 ps  0          0      2,702 um2, OPEN on wells
 =====  ====================================  ===========  ==========  ========  ========  =========  =====  =====================
 
 Timing is at SS with 5% OCV and 28 ps of setup uncertainty, with ideal

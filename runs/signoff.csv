@@ -13,16 +13,16 @@ pfd_part,synth_cells,20280
 pfd_part,timed_endpoints,32185
 pfd_part,wire_length_um,185224
 pfd_top,bench_cycles_per_tile,64
-pfd_top,cell_area_um2,2760.65
+pfd_top,cell_area_um2,2702.48
 pfd_top,core_area_um2,102753
 pfd_top,die_area_um2,104598
-pfd_top,excepted_endpoints,2286
+pfd_top,excepted_endpoints,2266
 pfd_top,exceptions,71
-pfd_top,hold_slack_ns,0.006686
+pfd_top,hold_slack_ns,0.011639
 pfd_top,max_delays_ns,29.941
 pfd_top,period_ns,0.941
-pfd_top,power_mw,246.895
-pfd_top,setup_slack_ns,0.009685
-pfd_top,synth_cells,14752
-pfd_top,timed_endpoints,28699
-pfd_top,wire_length_um,221808
+pfd_top,power_mw,247.178
+pfd_top,setup_slack_ns,0.040318
+pfd_top,synth_cells,14645
+pfd_top,timed_endpoints,28747
+pfd_top,wire_length_um,217106

@@ -113,34 +113,42 @@ Release 1.1 is to take back the top's setup margin at the same clock
 timing at least +25 ps, hold at least +5 ps at FF everywhere, the
 partition no worse than +40 ps, every other figure held). It is not a
 release yet: the release comes from one clean `make signoff` of its
-commit, and has not been run. Its development runs are runs/17 and
-runs/18. `runs/signoff.csv` holds runs/17's partition figures and still
-release 1.0's top figures, so a sign-off run of the top fails its record
-check until a development top is signed off with `--record`.
+commit, which has not been run. Its development runs are runs/17 to
+runs/19, and `runs/signoff.csv` holds the figures of runs/17's partition
+and of runs/19's top, written by `--record` on those databases.
 
 The flow reads the constraints after the parasitics in every timed stage,
 so the register that each port budget counts from is chosen on the wires
 being timed, as at sign-off (runs/17). The top's RTL was then changed at
-the three paths that set its margin on the first top built so (runs/18):
-the pixel ready and event valid ports are gated by the reset
-synchronizer's second stage rather than its test-mode mux, so `rst_n` no
-longer reaches them through logic in capture mode; the event log's output
-queue is a ring, so `evt_ready` moves only its head; and each stream's pin
-register advances on the next slice's registered ready, not through the
-header check. The benches and the model are unchanged and pass. The route
-stage now mends its last violations, and on the top it cleared two M3
-spacing violations against VSS via stacks by letting the router remove
-the two supply vias concerned.
+the three paths that set its margin (runs/18): the pixel ready and event
+valid ports are gated by the reset synchronizer's second stage rather
+than its test-mode mux, the event log's output queue is a ring, so
+`evt_ready` moves only its head, and each stream's pin register advances
+on the next slice's registered ready, not through the header check. The
+benches and the model are unchanged and pass. runs/19 fixed the rest on
+the way to sign-off: the clock tree stage moves flops that the tree
+builder left on upper levels of its tree, and any port register far from
+the port registers' mean, the ECO gives each tie load its own tie cell,
+runs its routing again in a new session after a pin-access stop, and keeps
+12 ps of hold margin.
 
-| Target | Release 1.0 (runs/16) | Development runs (runs/17, runs/18) |
+| Target | Release 1.0 (runs/16) | Development run (runs/19) |
 |---|---|---|
-| Partition verdict | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed (runs/17) |
-| Partition setup at SS, hold at FF (sign-off) | +42.7 ps, +8.2 ps | +42.5 ps, +8.6 ps (runs/17) |
-| Partition power, IR drop (all-channel) | 55.78 mW, 0.224% / 0.180% | 55.77 mW, 0.224% / 0.180% (runs/17) |
-| Partition clock-pin slew at TT | 34.6 ps | 28.6 ps (runs/17) |
-| Top setup at SS, hold at FF | +9.7 ps, +6.7 ps (sign-off) | +46.8 ps (func, capture, bist) and +10.1 ps at FF (shift +8.4 ps at SS), read by sign-off on runs/18's top, which is not signed off: its scan restitching had given the constant outputs' tie net a scan port's name, so equiv, rtl, structure and electrical failed on its netlist, and one port register's clock is 1.3 ps over the port-skew limit. The stitch is fixed and the top is to be built again |
-| Flat timing, setup at SS | +3.9 ps | not run on a development top |
-| Top bench, mutants | 14 of 14, 96.7% and 80% | 14 of 14, 96.7% and 80% on the changed RTL (runs/18) |
+| Partition verdict | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed (runs/17's database, signed off again at `3bb8580`) |
+| Partition setup at SS, hold at FF (sign-off) | +42.7 ps, +8.2 ps | +42.5 ps, +8.6 ps |
+| Top verdict | SIGNOFF OPEN on the wells row alone | SIGNOFF OPEN on the wells row alone, 29 passed |
+| Top setup at SS, func, capture and bist | +9.7 ps | +40.3 ps (sign-off) |
+| Top hold at FF (func, capture, bist; shift) | +6.7 ps | +12.0 ps; shift +11.6 ps |
+| Flat setup at SS (func, capture, bist) | +3.9 ps | +31.0 ps in each mode |
+| Flat hold at FF (every mode) | +6.7 ps | +8.6 ps; shift +9.0 ps |
+| clk skew across the hierarchy (flat, SS) | 47.5 ps | 49.4 ps (TT 47.9, FF 46.4; release 1.0 41.4 and 37.9): not held, by 1.9 ps at SS |
+| Top port skew at SS (limit 47.05 ps) | passed | passed, 20.3 ps |
+| Top IR drop, worse rail (all-channel, memory test) | 1.20%, 1.21% | 1.20%, 1.21% |
+| Top power (all-channel, memory test) | 246.9 mW, 248.9 mW | 247.2 mW, 249.0 mW |
+| SLVT share, hold-buffer area (hierarchy) | 2.12%, 2.38% | 1.91%, 2.48% (top 2.97%, after the ECO's 12 ps hold margin): the hold-buffer area is not held, by 0.10 points |
+| Chains, lockups, scan flush and capture, March C-, reset | all pass | chains, lockups and the flat checks pass on runs/19's top; scan flush and capture, March C-, reset and well taps pass on its sister build (runs/19) |
+| Scan wiring (hierarchy) | 4.37% (listed miss) | 4.33% (partition 3.84%, top 5.99%; listed miss) |
+| Top bench, mutants | 14 of 14, 96.7% and 80% | 14 of 14, 96.7% and 80% |
 
 ## Layout of the repository
 
