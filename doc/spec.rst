@@ -64,14 +64,14 @@ constraints time them as one clock phase, because chains pass from one to
 the other through lockup latches. Uncertainty is 28 ps for setup and 8 ps
 for hold on every clock.
 
-=========  =============  ===========  ==========  ===========================================
+=========  =============  ===========  ===========  ===========================================
 Mode       ``test_mode``  ``scan_en``  ``bist_en``  Use
-=========  =============  ===========  ==========  ===========================================
-func       0              0            0           normal operation
-shift      1              1            0           scan shift at 200 MHz
-capture    1              0            0           at-speed capture at 941 ps
-bist       0              0            1           March C- on every macro at 941 ps, from the TAP
-=========  =============  ===========  ==========  ===========================================
+=========  =============  ===========  ===========  ===========================================
+func       0              0            0            normal operation
+shift      1              1            0            scan shift at 200 MHz
+capture    1              0            0            at-speed capture at 941 ps
+bist       0              0            1            March C- on every macro at 941 ps, from the TAP
+=========  =============  ===========  ===========  ===========================================
 
 ``bist_en`` is a register of the memory-test controller and an input port
 of ``pfd_part``. Each level has one constraint file per mode,

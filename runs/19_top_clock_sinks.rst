@@ -205,21 +205,21 @@ input slack at SS, as each stage saw them; the ECO's figure is its view of
 the routed database before its own changes. runs/16's rows are from
 runs/17.
 
-========  ==========  ====================================  ======  ======================
-Run       Stage       Reference register (``clk``)          Worst   ``skid_data_reg[57]``
-========  ==========  ====================================  ======  ======================
-runs/16   ECO         ``u_alarm/held_reg[124]``             +20.3   +20.3
-runs/16   finishing   ``u_stream3/g_slice[0].u_slice/``     +9.4    +9.4
-                      ``out_valid_reg``
-runs/16   sign-off    ``u_stream3/g_slice[0].u_slice/``     +9.7    +9.7
-                      ``out_data_reg[26]``
-``dev17`` ECO         ``u_stream3/g_slice[0].u_slice/``     +83.5   +129.3
-                      ``skid_data_reg[63]``
-``dev17`` finishing   ``u_stream3/g_slice[0].u_slice/``     +40.3   +129.4
-                      ``skid_data_reg[63]``
-``dev17`` sign-off    ``u_stream3/g_slice[1].u_slice/``     +40.3   +129.4
-                      ``skid_data_reg[60]`` (465.0 ps)
-========  ==========  ====================================  ======  ======================
+=========  ==========  ====================================  ======  ======================
+Run        Stage       Reference register (``clk``)          Worst   ``skid_data_reg[57]``
+=========  ==========  ====================================  ======  ======================
+runs/16    ECO         ``u_alarm/held_reg[124]``             +20.3   +20.3
+runs/16    finishing   ``u_stream3/g_slice[0].u_slice/``     +9.4    +9.4
+                       ``out_valid_reg``
+runs/16    sign-off    ``u_stream3/g_slice[0].u_slice/``     +9.7    +9.7
+                       ``out_data_reg[26]``
+``dev17``  ECO         ``u_stream3/g_slice[0].u_slice/``     +83.5   +129.3
+                       ``skid_data_reg[63]``
+``dev17``  finishing   ``u_stream3/g_slice[0].u_slice/``     +40.3   +129.4
+                       ``skid_data_reg[63]``
+``dev17``  sign-off    ``u_stream3/g_slice[1].u_slice/``     +40.3   +129.4
+                       ``skid_data_reg[60]`` (465.0 ps)
+=========  ==========  ====================================  ======  ======================
 
 Finishing and sign-off agree on the worst pixel path, ``pix3_tuser[17]``
 to ``u_stream3/u_pin_slice/out_data_reg[57]``, although they chose
@@ -269,28 +269,29 @@ partitions' flops move the mean that the port budgets count from.
 Own checks
 ----------
 
-The project's checks on ``dev17``'s final databases (``make checks``,
-with flat timing and skew also run alone from ``scripts/flat_sta.sh``):
+The project's checks on ``dev17``'s final databases (``make checks``;
+flat timing and skew were also run alone from ``scripts/flat_sta.sh``, and
+the cell, chain and well-tap checks by their own make targets, with the
+same figures):
 
-===========================================  ==================  ==================
-Check                                        Release 1.0         ``dev17``
-===========================================  ==================  ==================
-flat setup at SS (func, capture, bist)       +3.9 ps             +31.0 ps
-flat hold at FF (func, capture, bist; shift) +6.7 ps             +8.6; +9.0 ps
-flat clk skew at SS, TT, FF                  47.5, 41.4, 37.9    49.4, 47.9, 46.4
-SLVT share (hierarchy)                       2.12%               1.91%
-hold-buffer area (hierarchy; top)            2.38%; 2.43%        2.48%; 2.97%
-chains                                       436-437, 48 latches 436-437, 48 latches
-scan wiring (hierarchy)                      4.37%               4.33%
-scan flush, scan capture                     pass                see below
-March C- from the TAP, four-state reset      pass                see below
-well taps                                    pass                see below
-===========================================  ==================  ==================
+==============================================  =====================  =====================
+Check                                           Release 1.0            ``dev17``
+==============================================  =====================  =====================
+flat setup at SS (func, capture, bist)          +3.9 ps                +31.0 ps
+flat hold at FF (func, capture, bist; shift)    +6.7 ps                +8.6; +9.0 ps
+flat clk skew at SS, TT, FF                     47.5, 41.4, 37.9 ps    49.4, 47.9, 46.4 ps
+SLVT share (hierarchy)                          2.12%                  1.91%
+hold-buffer area (hierarchy; top)               2.38%; 2.43%           2.48%; 2.97%
+chains                                          436-437, 48 latches    436-437, 48 latches
+scan wiring (hierarchy)                         4.37%                  4.33%
+scan flush, scan capture                        pass                   pass
+March C- from the TAP, four-state reset         pass                   pass
+well taps (3,210 and 487 n-wells)               pass                   pass
+==============================================  =====================  =====================
 
-Scan flush, scan capture, the memory test from the TAP, the four-state
-reset and the well taps passed on ``dev16``'s final databases (the same
-partition and the same top up to the ECO, ``make checks``). On ``dev17``
-they had not finished when this record was written.
+Scan capture compared 69,908 chain bits and 1,044 output bits of the top
+against the pre-layout netlist, and the memory test passed on all 39
+macros. The same checks had passed on ``dev16``.
 
 Two figures of release 1.0 are not held. The flat skew is 1.9 ps wider at
 SS (6.5 and 8.5 ps at TT and FF), and the top's flops alone spread the
