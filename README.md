@@ -20,7 +20,8 @@ on the west edge, event port and ring on the east, test on the south.
 The routed partition: eight thumbnail banks in facing pairs on the north
 edge, the region SRAM at the east end, ports on the south edge. Both pictures
 are written from the final databases without the power grid (`make
-doc-pictures`).
+doc-pictures`), here those of runs/19's development top and runs/17's
+partition.
 
 **Release 1.0 is not signed off.** It is the commit `81ea6d4` ("Makefile:
 partition placement names the scan-chain order files it writes"), built by
