@@ -34,6 +34,8 @@ Run    What                                  Stage        WNS (ps)    TNS (ps)  
 19     top, a tie cell per load (dev15)      sign-off     +44.2       0         +6.2 ps   0          --     timing and electrical only
 19     top, ECO hold margin 12 ps (dev16)    sign-off     +42.3       0         +6.2 ps   0          0      2,703 um2, OPEN on wells
 19     top, upper-level flops moved (dev17)  sign-off     +40.3       0         +11.6 ps  0          0      2,702 um2, OPEN on wells
+20     Release 1.1, partition, clean build   signed off   +42.5       0         +8.6 ps   0          0      24,213 cells, 3,368 um2
+20     Release 1.1, top, clean build         sign-off     +40.3       0         +11.6 ps  0          0      18,474 cells, 2,702 um2
 =====  ====================================  ===========  ==========  ========  ========  =========  =====  =====================
 
 Timing is at SS with 5% OCV and 28 ps of setup uncertainty, with ideal

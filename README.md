@@ -20,63 +20,161 @@ on the west edge, event port and ring on the east, test on the south.
 The routed partition: eight thumbnail banks in facing pairs on the north
 edge, the region SRAM at the east end, ports on the south edge. Both pictures
 are written from the final databases without the power grid (`make
-doc-pictures`), here those of runs/19's development top and runs/17's
-partition.
+doc-pictures`), here those of the Release 1.1 run (runs/20).
 
-**Release 1.0 is not signed off.** It is the commit `81ea6d4` ("Makefile:
-partition placement names the scan-chain order files it writes"), built by
-one `make signoff` from a fresh clone with an empty build folder (runs/16):
-both levels from synthesis to GDS, the sign-off command on each and the
-project's own checks, in 3 h 38 min, with nothing stopped or run again. The
-partition's verdict is SIGNOFF PASS, with 28 checks passed. The top's
-verdict is SIGNOFF OPEN, with 29 checks passed and timing clean in every
-mode and corner. Its one open item is the command's well check, which
-reports n-wells inside the partitions that it states it traces only to
-their pins. That is a fault of the command and stands in `signoff/pending`
-as `tool:`. The project's own well-tap check (`make check-well-taps`)
-stands in for it: it finds every n-well of the merged top GDS (3,210) and
-of the partition's GDS (487) touching a tap, and it fails when the taps of
-one n-well are removed. Of the project's own checks, every one passes but
-scan wiring (4.37% against 3%), which also stands in `signoff/pending` with
-its cause.
+**Release 1.1 is not signed off.** It is the commit `03432fa` ("README
+pictures written again by make doc-pictures from runs/19's development top
+and runs/17's partition"), built by one `make signoff` from a fresh clone
+with an empty build folder (runs/20): both levels from synthesis to GDS,
+ECOs included, the sign-off command on each and the project's own checks,
+in 4 h 19 min, with nothing stopped or run again. The clone sat beside the
+locked files, so the command's lock check ran in the release run itself
+and passed at both levels. The partition's verdict is SIGNOFF PASS, with
+29 checks passed. The top's verdict is SIGNOFF OPEN, with 30 checks passed
+and timing clean in every mode and corner. Its one open item is the
+command's well check, which reports n-wells inside the partitions that it
+states it traces only to their pins. That is a fault of the command and
+stands in `signoff/pending` as `tool:`. The project's own well-tap check
+(`make check-well-taps`) stands in for it: it finds every n-well of the
+merged top GDS (3,210) and of the partition's GDS (487) touching a tap,
+and it fails when the taps of one n-well are removed. Of the project's own
+checks, every one passes but scan wiring (4.33% against 3%), which also
+stands in `signoff/pending` with its cause. Release 1.0 (`81ea6d4`) stays
+named below with its figures.
 
 **RTL freeze.** The RTL is frozen at the commit that defined the event log's
 slot reads (`Define the event log's slot reads for every source code`). Later
 RTL changes need a reason from a report, a review or a failing test.
+runs/18 changed the top's RTL at the three paths that set its setup
+margin, with the benches and the model unchanged.
 
 ## Targets
 
-Figures are from the Release 1.0 run (runs/16), measured by the sign-off
+Figures are from the Release 1.1 run (runs/20), measured by the sign-off
 command or by `make checks` on its final databases. Every one equals the
-figure of runs/15, which that run rebuilt exactly.
+figure of the development runs that it rebuilt (runs/17's partition,
+runs/19's top).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock at SS, 5% OCV, 28 ps uncertainty | 941 ps | partition +42.7 ps setup, +8.2 ps hold at FF; top +9.7 ps setup, +6.7 ps hold at FF (sign-off, extracted); flat across the hierarchy +3.9 ps setup at SS, +6.7 ps hold at FF | runs/16, `make check-flat-timing` |
-| All four modes timed clean | every mode and corner | both levels pass setup and hold in func, shift, capture and bist at SS, TT and FF, and so does flat timing | runs/16 |
+| Clock at SS, 5% OCV, 28 ps uncertainty | 941 ps | partition +42.5 ps setup, +8.6 ps hold at FF; top +40.3 ps setup, +12.0 ps hold at FF, shift +11.6 ps (sign-off, extracted); flat across the hierarchy +31.0 ps setup at SS, +8.6 ps hold at FF, shift +9.0 ps | runs/20, `make check-flat-timing` |
+| All four modes timed clean | every mode and corner | both levels pass setup and hold in func, shift, capture and bist at SS, TT and FF, and so does flat timing | runs/20 |
 | Throughput | at most 64 cycles a tile | 64.00 | bench `+test=workload` |
-| Partition size | about 24,000 cells | 20,280 synthesized (`CHANNELS` = 32), 24,219 routed | runs/16 |
-| Top size | about 13,000 cells | 14,752 synthesized, 18,562 routed | runs/16 |
-| Outline (goal set at RTL freeze) | partition 18,300 um2, top 104,600 um2 | 18,289 um2, 104,598 um2 | runs/16 |
-| SLVT share | at most 25% of cells | partition 2.31%, top 1.13%, hierarchy 2.12%; none on flops or clock cells | `make check-slvt` |
-| Hold buffers | under 10% of cell area | partition 2.37%, top 2.43%, hierarchy 2.38% | `make check-hold-buffers` |
+| Partition size | about 24,000 cells | 20,280 synthesized (`CHANNELS` = 32), 24,213 routed | runs/20 |
+| Top size | about 13,000 cells | 14,645 synthesized, 18,474 routed | runs/20 |
+| Outline (goal set at RTL freeze) | partition 18,300 um2, top 104,600 um2 | 18,289 um2, 104,598 um2 | runs/20 |
+| SLVT share | at most 25% of cells | partition 2.00%, top 1.44%, hierarchy 1.91%; none on flops or clock cells | `make check-slvt` |
+| Hold buffers | under 10% of cell area | partition 2.38%, top 2.97%, hierarchy 2.48% | `make check-hold-buffers` |
 | Partition utilization | 54% at the floorplan | 53.9% (57.6% final) | `make check-utilization` |
-| clk skew across the hierarchy | 100 ps | 47.5 ps SS, 41.4 ps TT, 37.9 ps FF (flat, final netlists and parasitics); sign-off's figure for the top 79.9 ps | `make check-skew`, runs/16 |
-| Clock-pin slew | sign-off, 60 ps at TT | partition 34.6 ps, top 24.7 ps | runs/16 |
-| Scan chains | 40, longest at most 2% over the mean | 40 chains of 436-437 (+0.05%), 48 lockup latches; flush passes on the final netlists | `make check-chains`, `make check-scan-flush` |
-| Scan capture | at speed, every bit against the pre-layout netlist | passes at both levels in 4 patterns: 14,336 and 69,884 chain bits, 1,308 and 1,044 primary-output bits; thumbnail merge seen in all 40 banks, 39 of 39 observe registers toggled | `make check-scan-capture` |
-| Scan wiring | under 3% of signal wire length | not met: 4.37% across the hierarchy (partition 3.87%, top 6.06%, routed) | `make check-scan-wirelength`, runs/10, runs/16 |
-| Static IR drop | 3% a rail (0.5% partition, 2.5% top) | all-channel workload: partition 0.224% VDD, 0.180% VSS; top 1.17% VDD, 1.20% VSS; sum 1.39% VDD, 1.38% VSS. Memory test (each partition at its own 56.18 mW): partition 0.224%, 0.183%; top 1.18%, 1.21%; sum 1.40%, 1.39% | runs/16 |
+| clk skew across the hierarchy | 100 ps | 49.4 ps SS, 47.9 ps TT, 46.4 ps FF (flat, final netlists and parasitics); sign-off's figure for the top 91.2 ps | `make check-skew`, runs/20 |
+| Top port skew | sign-off, 47.05 ps at SS | 20.3 ps | runs/20 |
+| Clock-pin slew | sign-off, 60 ps at TT | partition 28.6 ps, top 22.3 ps | runs/20 |
+| Scan chains | 40, longest at most 2% over the mean | 40 chains of 436-437 (+0.02%), 48 lockup latches; flush passes on the final netlists | `make check-chains`, `make check-scan-flush` |
+| Scan capture | at speed, every bit against the pre-layout netlist | passes at both levels in 4 patterns: 14,336 and 69,908 chain bits, 1,308 and 1,044 primary-output bits; thumbnail merge seen in all 40 banks, 39 of 39 observe registers toggled | `make check-scan-capture` |
+| Scan wiring | under 3% of signal wire length | not met: 4.33% across the hierarchy (partition 3.84%, top 5.99%, routed) | `make check-scan-wirelength`, runs/10, runs/20 |
+| Static IR drop | 3% a rail (0.5% partition, 2.5% top) | all-channel workload: partition 0.224% VDD, 0.180% VSS; top 1.17% VDD, 1.20% VSS; sum 1.39% VDD, 1.38% VSS. Memory test (each partition at its own 56.18 mW): partition 0.224%, 0.183%; top 1.18%, 1.21%; sum 1.40%, 1.39% | runs/20 |
 | Wells | every n-well tapped | 487 of 487 in the partition, 3,210 of 3,210 in the merged top | `make check-well-taps` |
 | March C- on every macro, TAP-driven | pass on the final netlist | passes on all 39 macros in gate simulation of the final netlists, and fails as it must with stuck bits | `make check-bist-sim` |
-| Bench mutants | 85% of 30, 70% of 20 in control | partition 100% and 85%; top 96.7% and 80% | runs/16 |
+| Bench mutants | 85% of 30, 70% of 20 in control | partition 100% and 85%; top 96.7% and 80% | runs/20 |
+
+## Release 1.1
+
+Release 1.1 takes back the top's setup margin of release 1.0 at the same
+clock. It was made by `make signoff SIGNOFF_JOBS=4 THREADS=4
+ROUTE_THREADS=8`, the thread counts of release 1.0, in a fresh clone of
+its commit whose build folder was empty, without `--record`, so the
+command's record check held every main figure to `runs/signoff.csv` (the
+development runs) and passed at both levels.
+
+| Run | Verdict |
+|---|---|
+| `pfd_part`, all-channel workload | SIGNOFF PASS, 29 checks passed |
+| `pfd_part`, memory test (`power`, `ir`, `lvs`) | 3 of 3 passed |
+| `pfd_top`, all-channel workload | SIGNOFF OPEN, 30 checks passed, open `lvs` (wells, `tool:`) |
+| `pfd_top`, memory test (`power`, `ir`) | 2 of 2 passed |
+| own checks (`make checks`) | all pass but scan wiring, 4.33% |
+| check self-tests (`make checks-selftest`, release databases) | 13 of 13 saw their check fail on the bad input |
+
+The flow now reads the constraints after the parasitics in every timed
+stage, so the register that each port budget counts from is chosen on the
+wires being timed, as at sign-off (runs/17). The top's RTL was changed at
+the three paths that set its margin (runs/18): the pixel ready and event
+valid ports are gated by the reset synchronizer's second stage rather
+than its test-mode mux, the event log's output queue is a ring, so
+`evt_ready` moves only its head, and each stream's pin register advances
+on the next slice's registered ready, not through the header check. The
+benches and the model are unchanged and pass. runs/19 fixed the rest: the
+clock tree stage moves flops that the tree builder left on upper levels of
+its tree, and any port register far from the port registers' mean, the
+ECO gives each tie load its own tie cell, runs its routing again in a new
+session after a pin-access stop, and keeps 45 ps of setup and 12 ps of
+hold margin, each the target plus the drop measured from the ECO's view to
+the finishing stage.
+
+| Target | Release 1.0 (runs/16) | Release 1.1 (runs/20) |
+|---|---|---|
+| Partition verdict | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed |
+| Partition setup at SS, hold at FF (sign-off) | +42.7 ps, +8.2 ps | +42.5 ps, +8.6 ps |
+| Top verdict | SIGNOFF OPEN on the wells row alone, 29 passed | SIGNOFF OPEN on the wells row alone, 30 passed |
+| Top setup at SS, func, capture and bist (target +30 ps) | +9.7 ps | +40.3 ps |
+| Top hold at FF (func, capture, bist; shift) | +6.7 ps | +12.0 ps; shift +11.6 ps |
+| Flat setup at SS, func, capture and bist (target +25 ps) | +3.9 ps | +31.0 ps in each mode |
+| Flat hold at FF (every mode) | +6.7 ps | +8.6 ps; shift +9.0 ps |
+| clk skew across the hierarchy (flat, SS) | 47.5 ps | 49.4 ps (TT 47.9, FF 46.4; release 1.0 41.4 and 37.9): not held, by 1.9 ps at SS |
+| Top port skew at SS (limit 47.05 ps) | passed | passed, 20.3 ps |
+| Top IR drop, worse rail (all-channel, memory test) | 1.20%, 1.21% | 1.20%, 1.21% |
+| Top power (all-channel, memory test) | 246.9 mW, 248.9 mW | 247.2 mW, 249.0 mW |
+| SLVT share, hold-buffer area (hierarchy) | 2.12%, 2.38% | 1.91%, 2.48% (top 2.97%): the hold-buffer area is not held, by 0.10 points |
+| Chains, lockups, scan flush and capture, March C-, reset | all pass | all pass |
+| Scan wiring (hierarchy) | 4.37% (listed miss) | 4.33% (partition 3.84%, top 5.99%; listed miss) |
+| Benches, mutants | 14 of 14 at the top, 96.7% and 80% | 14 of 14 at the top, 96.7% and 80% |
+
+Two figures of release 1.0 are not held, and both stay within their
+limits. The flat clk skew is 1.9 ps wider at SS (6.5 and 8.5 ps at TT and
+FF). The top's own flops now set both ends at SS: the earliest are event
+log flops (`u_event_log/lost_reg[70]`, `lost_reg[71]`, `slot_valid_reg[4]`,
+442.3 ps) and the latest are around the threshold SRAM
+(`u_alarm/word_latch_reg[18]`, `u_thr_ram/observe_reg[22]`, 491.7 ps),
+while the partitions' flops sit 13 ps after the top's mean. At TT and FF
+the same event log flops are the early end and the partitions' thumbnail
+observe registers the late one (runs/20). The hold-buffer area is 0.10
+points higher, because the ECO's 12 ps hold margin added 135 hold buffers
+where 10 ps had added 41 (runs/19). Neither has had a fix tried.
+
+Open items. Two rows stand in `signoff/pending`. `tb/pending` has no row:
+the project keeps no such file, so no bench test may fail, although the
+locked list would allow any.
+
+| Item | Figure | Cause |
+|---|---|---|
+| `pfd_top:lvs:wells` | 1,596 n-wells reported without a tap, all inside the partitions | a fault of the command, which states that it does not check inside a partition; tried again in the release run with `signoff` 1.6d, it reports the same 1,596. `make check-well-taps` stands in |
+| `scan_wirelength` | 4.33% against 3% (partition 3.84%, top 5.99%) | the partition's flops lie about a micron apart along its chains, and the top's 40 chains run from the test pins on the south edge to the spine and back, which alone takes about 12 mm of the top's scan wire; three approaches missed it (runs/10) |
+
+Known test weaknesses. The scan capture check pulses only `clk`, so
+`ring_clk` and `tck` logic is not exercised in capture, and in its four
+patterns 48 of the top's 87 compared output bits (54 in release 1.0) keep
+one value, so those outputs are compared but not seen to toggle. Other
+known weaknesses: synthesis merges the registered reset copies into two
+flops, and the ECO times the nets that it changes on estimated wires, so
+it read some scan-input hold paths 5 to 8 ps better than finishing did
+(runs/19); its 12 ps hold margin allows for that.
+
+`make handoff` builds the hand-off views of both levels from the release
+databases: GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF per corner
+and the SDC of each mode, 26 files. runs/20 lists each with its size and
+sha256. The files are not committed.
 
 ## Release 1.0
 
-Release 1.0 was made by `make signoff SIGNOFF_JOBS=4 THREADS=4
-ROUTE_THREADS=8` in a fresh clone of its commit, whose build folder was
-empty, without `--record`, so the command's record check held every main
-figure to `runs/signoff.csv` (runs/15) and passed at both levels.
+Release 1.0 is the commit `81ea6d4` ("Makefile: partition placement names
+the scan-chain order files it writes"), made by `make signoff
+SIGNOFF_JOBS=4 THREADS=4 ROUTE_THREADS=8` in a fresh clone of that commit
+with an empty build folder, in 3 h 38 min, without `--record`, so the
+command's record check held every main figure to `runs/signoff.csv` as
+runs/15 had left it and passed at both levels (runs/16). In a fresh clone
+of that commit, `make -n signoff` finds a rule for every file and the
+landing checks pass, 8 of 8 (runs/20); it was not built to GDS again. Its
+figures stand in the column of release 1.0 above, and in full in runs/16.
 
 | Run | Verdict |
 |---|---|
@@ -87,69 +185,15 @@ figure to `runs/signoff.csv` (runs/15) and passed at both levels.
 | own checks (`make checks`) | all pass but scan wiring, 4.37% |
 | check self-tests (`make checks-selftest`, release databases) | 13 of 13 saw their check fail on the bad input |
 
-Two items stay open in `signoff/pending`:
-
-| Item | Figure | Cause |
-|---|---|---|
-| `pfd_top:lvs:wells` | 1,596 n-wells reported without a tap, all inside the partitions | a fault of the command, which states that it does not check inside a partition; run again with `signoff` 1.6d on release 1.0's databases, it reports the same 1,596 (runs/18). `make check-well-taps` stands in |
-| `scan_wirelength` | 4.37% against 3% (partition 3.87%, top 6.06%) | the partition's flops lie about a micron apart along its chains, and the top's 40 chains run from the test pins on the south edge to the spine and back |
-
-The command's lock check was not applicable in the release run, since it
-looks for the lock beside the checkout and the clone sat elsewhere.
-`signoff lock` in this checkout at the same commit passes. The top's setup
-margin is thin (+9.7 ps, flat +3.9 ps), because its global-route and ECO
-stages read the constraints before the parasitics, so the port budgets' reference
-register is chosen there without wires and the ECO sees the pixel input
-paths 11 ps better than sign-off does (runs/16).
-
-`make handoff` builds the hand-off views of both levels from the release
-databases: GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF per corner
-and the SDC of each mode, 26 files. runs/16 lists each with its size and
-sha256. The files are not committed.
-
-## Toward release 1.1
-
-Release 1.1 is to take back the top's setup margin at the same clock
-(targets: top setup at least +30 ps at SS in func, capture and bist, flat
-timing at least +25 ps, hold at least +5 ps at FF everywhere, the
-partition no worse than +40 ps, every other figure held). It is not a
-release yet: the release comes from one clean `make signoff` of its
-commit, which has not been run. Its development runs are runs/17 to
-runs/19, and `runs/signoff.csv` holds the figures of runs/17's partition
-and of runs/19's top, written by `--record` on those databases.
-
-The flow reads the constraints after the parasitics in every timed stage,
-so the register that each port budget counts from is chosen on the wires
-being timed, as at sign-off (runs/17). The top's RTL was then changed at
-the three paths that set its margin (runs/18): the pixel ready and event
-valid ports are gated by the reset synchronizer's second stage rather
-than its test-mode mux, the event log's output queue is a ring, so
-`evt_ready` moves only its head, and each stream's pin register advances
-on the next slice's registered ready, not through the header check. The
-benches and the model are unchanged and pass. runs/19 fixed the rest on
-the way to sign-off: the clock tree stage moves flops that the tree
-builder left on upper levels of its tree, and any port register far from
-the port registers' mean, the ECO gives each tie load its own tie cell,
-runs its routing again in a new session after a pin-access stop, and keeps
-12 ps of hold margin.
-
-| Target | Release 1.0 (runs/16) | Development run (runs/19) |
-|---|---|---|
-| Partition verdict | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed (runs/17's database, signed off again at `3bb8580`) |
-| Partition setup at SS, hold at FF (sign-off) | +42.7 ps, +8.2 ps | +42.5 ps, +8.6 ps |
-| Top verdict | SIGNOFF OPEN on the wells row alone | SIGNOFF OPEN on the wells row alone, 29 passed |
-| Top setup at SS, func, capture and bist | +9.7 ps | +40.3 ps (sign-off) |
-| Top hold at FF (func, capture, bist; shift) | +6.7 ps | +12.0 ps; shift +11.6 ps |
-| Flat setup at SS (func, capture, bist) | +3.9 ps | +31.0 ps in each mode |
-| Flat hold at FF (every mode) | +6.7 ps | +8.6 ps; shift +9.0 ps |
-| clk skew across the hierarchy (flat, SS) | 47.5 ps | 49.4 ps (TT 47.9, FF 46.4; release 1.0 41.4 and 37.9): not held, by 1.9 ps at SS |
-| Top port skew at SS (limit 47.05 ps) | passed | passed, 20.3 ps |
-| Top IR drop, worse rail (all-channel, memory test) | 1.20%, 1.21% | 1.20%, 1.21% |
-| Top power (all-channel, memory test) | 246.9 mW, 248.9 mW | 247.2 mW, 249.0 mW |
-| SLVT share, hold-buffer area (hierarchy) | 2.12%, 2.38% | 1.91%, 2.48% (top 2.97%, after the ECO's 12 ps hold margin): the hold-buffer area is not held, by 0.10 points |
-| Chains, lockups, scan flush and capture, March C-, reset | all pass | all pass |
-| Scan wiring (hierarchy) | 4.37% (listed miss) | 4.33% (partition 3.84%, top 5.99%; listed miss) |
-| Top bench, mutants | 14 of 14, 96.7% and 80% | 14 of 14, 96.7% and 80% |
+The same two rows stood open in `signoff/pending`, the wells row with the
+same 1,596 n-wells and scan wiring at 4.37% (partition 3.87%, top 6.06%).
+The command's lock check was not applicable in that run, since the clone
+sat away from the locked files; `signoff lock` in the checkout at the same
+commit passed. The top's setup margin was thin (+9.7 ps, flat +3.9 ps),
+because its global-route and ECO stages read the constraints before the
+parasitics, so the port budgets' reference register was chosen without
+wires and the ECO saw the pixel input paths 11 ps better than sign-off
+did (runs/16).
 
 ## Layout of the repository
 
