@@ -277,7 +277,9 @@ r0 w1; down r1 w0; r0) on all nine macros at once: 10 x 256 = 2,560
 operations. In ``test_mode`` each wrapper returns, instead of the macro's
 output, a register that captures the macro's inputs every cycle, so scan
 capture tests the logic in front of the macro (the thumbnail merge among
-it) and the logic behind it sees known values.
+it) and the logic behind it sees known values. The comparator reads the
+wrapper's output, after that multiplexer, so March C- also tests the
+multiplexer's memory-side inputs, which no scan pattern can reach.
 
 Top
 ---

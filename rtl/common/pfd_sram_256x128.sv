@@ -44,10 +44,12 @@ module pfd_sram_256x128 (
   // STICKY FAIL FLAG
   // The flag ignores rst_n so that it survives a pipeline reset held through the test.
   // The engine holds bist_clear high while it is in reset, which clears it instead.
+  // The compare reads rdata after the test-mode multiplexer, so that March C- also tests the
+  // multiplexer's memory-side inputs, which scan capture cannot reach.
   always_ff @(posedge clk) begin
     if (bist_clear) begin
       bist_fail <= 1'b0;
-    end else if (bist_check && (macro_rd != {128{bist_expect}})) begin
+    end else if (bist_check && (rdata != {128{bist_expect}})) begin
       bist_fail <= 1'b1;
     end
   end
