@@ -279,7 +279,9 @@ output, a register that captures the macro's inputs every cycle, so scan
 capture tests the logic in front of the macro (the thumbnail merge among
 it) and the logic behind it sees known values. The comparator reads the
 wrapper's output, after that multiplexer, so March C- also tests the
-multiplexer's memory-side inputs, which no scan pattern can reach.
+multiplexer's memory-side inputs, which no scan pattern can reach. The
+multiplexer's output is kept through synthesis, so that the output and the
+comparator share one multiplexer.
 
 Top
 ---

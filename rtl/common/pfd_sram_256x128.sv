@@ -25,6 +25,7 @@ module pfd_sram_256x128 (
   logic [127:0] macro_wd;
   logic [127:0] macro_rd;
   logic [127:0] observe;
+  (* keep *) logic [127:0] read_word;   // drives rdata and the compare
 
   // BIST MULTIPLEXERS
   assign macro_ce   = bist_en ? bist_ce : ce;
@@ -44,12 +45,14 @@ module pfd_sram_256x128 (
   // STICKY FAIL FLAG
   // The flag ignores rst_n so that it survives a pipeline reset held through the test.
   // The engine holds bist_clear high while it is in reset, which clears it instead.
-  // The compare reads rdata after the test-mode multiplexer, so that March C- also tests the
-  // multiplexer's memory-side inputs, which scan capture cannot reach.
+  // The compare reads the test-mode multiplexer's output, so that March C- also tests the
+  // multiplexer's memory-side inputs, which scan capture cannot reach. read_word is kept through
+  // synthesis, because ABC otherwise builds a second multiplexer for the compare and leaves the
+  // memory side of the one that drives rdata untested.
   always_ff @(posedge clk) begin
     if (bist_clear) begin
       bist_fail <= 1'b0;
-    end else if (bist_check && (rdata != {128{bist_expect}})) begin
+    end else if (bist_check && (read_word != {128{bist_expect}})) begin
       bist_fail <= 1'b1;
     end
   end
@@ -65,6 +68,7 @@ module pfd_sram_256x128 (
     end
   end
 
-  assign rdata = test_mode ? observe : macro_rd;
+  assign read_word = test_mode ? observe : macro_rd;
+  assign rdata     = read_word;
 
 endmodule
