@@ -12,7 +12,7 @@ from gatesim import read_ports  # noqa: E402
 PARSER = argparse.ArgumentParser(description="Copies of the design with one known fault, for the checks' self-tests.")
 PARSER.add_argument("fault", choices=["slvt", "hold-buffers", "utilization", "broken-chain", "scrambled-chains",
                                       "skipped-flop", "unreset-output", "stuck-macro", "stuck-merge",
-                                      "inverted-output"])
+                                      "inverted-output", "stuck-read-mux"])
 PARSER.add_argument("source", help="database or netlist to copy")
 PARSER.add_argument("output")
 PARSER.add_argument("--chains", help="chain order (scan_chains.tsv)")
@@ -290,6 +290,94 @@ def inverted_output():
     print(f"bad input: {ARGS.port} driven inverted, {renamed} pins moved to the true net, in {ARGS.output}")
 
 
+def stuck_read_mux():
+    """The memory-side input of the read multiplexer of one bit of --instance's rd_out is tied to --value. The
+    multiplexer is the cell that takes that bit and a test_mode net and drives the functional logic; whether it
+    also feeds the wrapper's fail flag is printed."""
+    with open(ARGS.source) as handle:
+        text = handle.read()
+    statement = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
+    outputs = ("Y", "QN", "Q", "CON", "SN", "GCLK", "H", "L")
+    cells, loads = {}, {}
+    for match in statement.finditer(text):
+        cell, name, body = match.group(1), match.group(2).lstrip("\\"), match.group(3)
+        if cell in ("module", "input", "output", "wire", "assign", "inout"):
+            continue
+        pins = {pin: re.sub(r"\s+", "", net) for pin, net in re.findall(r"\.(\w+)\(([^(){}]*)\)", body)}
+        cells[name] = (cell, pins, match)
+        for pin, net in pins.items():
+            if pin not in outputs:
+                loads.setdefault(net, []).append((name, pin))
+    wrapper = ARGS.instance.rsplit("/", 1)[0]
+    macro = cells.get(ARGS.instance)
+    read_data = re.search(r"\.rd_out\(\{(.*?)\}\)", macro[2].group(3), re.S) if macro else None
+    if read_data is None:
+        sys.exit(f"bad input: no macro {ARGS.instance} with a concatenated rd_out in {ARGS.source}")
+    read_nets = [re.sub(r"\s+", "", net) for net in read_data.group(1).split(",")]
+    read_net = read_nets[len(read_nets) - 1 - ARGS.bit]
+
+    def sequential(cell):
+        return re.match(r"(SDF|DFF|DLL|DHL|ICG|fakeram|pfd_)", cell) is not None
+
+    test_nets, stack = {"test_mode"}, ["test_mode"]
+    while stack:
+        for name, pin in loads.get(stack.pop(), []):
+            cell, pins, _ = cells[name]
+            if re.match(r"(BUF|INV|HB|CKINV)", cell) and pins.get("Y") not in test_nets:
+                test_nets.add(pins["Y"])
+                stack.append(pins["Y"])
+
+    def ends(name):
+        """Sequential cells reached from a cell's output through combinational cells."""
+        found, seen = set(), set()
+        stack = [net for pin, net in cells[name][1].items() if pin in outputs]
+        while stack:
+            net = stack.pop()
+            for load, pin in loads.get(net, []):
+                if sequential(cells[load][0]):
+                    found.add(load)
+                elif load not in seen:
+                    seen.add(load)
+                    stack += [net for pin, net in cells[load][1].items() if pin in outputs]
+        return found
+
+    def drives(name, target, depth=3):
+        """Whether target is an output net of name or of a combinational cell at most depth levels behind it."""
+        nets = [net for pin, net in cells[name][1].items() if pin in outputs]
+        for _ in range(depth):
+            if target in nets:
+                return True
+            nets = [out for net in nets for load, _ in loads.get(net, []) if not sequential(cells[load][0])
+                    for pin, out in cells[load][1].items() if pin in outputs]
+        return target in nets
+
+    # The kept net read_word is the multiplexer output where the wrappers have it.
+    flag = f"{wrapper}/bist_fail_reg"
+    read_word = f"\\{wrapper}/read_word[{ARGS.bit}]"
+    kept = read_word in loads
+    candidates = []
+    for name, pin in loads.get(read_net, []):
+        if any(net in test_nets for other, net in cells[name][1].items() if other != pin and other not in outputs):
+            reached = ends(name)
+            if reached - {flag}:
+                on_word = kept and drives(name, read_word)
+                candidates.append((kept and not on_word, flag not in reached, name, pin, flag in reached))
+    if kept:
+        candidates = [candidate for candidate in candidates if not candidate[0]]
+    if not candidates:
+        sys.exit(f"bad input: no load of {read_net} takes test_mode and drives the functional logic"
+                 + (f" through {read_word}" if kept else "") + f" in {ARGS.source}")
+    _, _, name, pin, feeds_flag = sorted(candidates)[0]
+    gate = cells[name][2]
+    body = re.sub(rf"\.{pin}\(\s*[^()]*\)", f".{pin}(1'b{ARGS.value})", gate.group(0), count=1)
+    text = text[:gate.start()] + body + text[gate.end():]
+    with open(ARGS.output, "w") as handle:
+        handle.write(text)
+    print(f"bad input: {name}/{pin}, the read multiplexer of {wrapper} rd_out[{ARGS.bit}]"
+          + (f" driving read_word[{ARGS.bit}]" if kept else "") + f", tied to {ARGS.value} in "
+          f"{ARGS.output}; it {'also feeds' if feeds_flag else 'does not feed'} {flag}")
+
+
 {"slvt": slvt, "hold-buffers": hold_buffers, "utilization": utilization, "broken-chain": broken_chain,
  "scrambled-chains": scrambled_chains, "skipped-flop": skipped_flop, "unreset-output": unreset_output, "stuck-macro": stuck_macro,
- "stuck-merge": stuck_merge, "inverted-output": inverted_output}[ARGS.fault]()
+ "stuck-merge": stuck_merge, "inverted-output": inverted_output, "stuck-read-mux": stuck_read_mux}[ARGS.fault]()
