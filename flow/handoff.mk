@@ -29,6 +29,11 @@ level_files = $(1).gds $(1).lef $(1).v $(foreach corner,$(CORNERS),$(1)_$(corner
   $(foreach mode,$(MODES),$(1).$(mode).sdc)
 HANDOFF_FILES = $(addprefix $(PART_OUT)/,$(call level_files,pfd_part)) $(addprefix $(TOP_OUT)/,$(call level_files,pfd_top))
 
+# The production test patterns come from the checks on the final netlists (make checks), in test order.
+PATTERN_SETS = tap flush stuck_clk stuck_ring trans_clk trans_ring memtest
+PATTERN_SOURCE ?= $(BUILD)/checks/6_final/atpg
+HANDOFF_FILES += $(foreach set,$(PATTERN_SETS),$(HANDOFF_DIR)/patterns/$(set).stil)
+
 COPY = @mkdir -p $(@D) && cp $< $@ && echo "handoff: $@"
 
 # Every promised file must be there and hold something, or the target fails. manifest.txt lists each
@@ -40,6 +45,10 @@ handoff: $(HANDOFF_FILES)
 	@cd $(HANDOFF_DIR) && for file in $(subst $(HANDOFF_DIR)/,,$(HANDOFF_FILES)); do \
 	  printf "%12d  %s  %s\n" $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1) $$file; done > manifest.txt
 	@cat $(HANDOFF_DIR)/manifest.txt
+
+# PATTERNS
+$(HANDOFF_DIR)/patterns/%.stil: $(PATTERN_SOURCE)/%.stil
+	$(COPY)
 
 # GDS
 $(PART_OUT)/pfd_part.gds: $(PART)/6_final.gds

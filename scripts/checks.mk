@@ -32,7 +32,8 @@ NETLISTS = $(PART_NETLIST) $(TOP_NETLIST)
 endif
 
 CHECK_TARGETS = check-scan-flush check-scan-capture check-bist-sim check-reset-x check-flat-timing check-skew \
-	check-slvt check-hold-buffers check-utilization check-chains check-scan-wirelength check-well-taps
+	check-slvt check-hold-buffers check-utilization check-chains check-scan-wirelength check-well-taps \
+	check-tap-set check-memtest-set check-atpg check-patterns check-planted
 SELFTEST_TARGETS = $(addsuffix -selftest,$(CHECK_TARGETS))
 
 .PHONY: checks checks-selftest $(CHECK_TARGETS) $(SELFTEST_TARGETS)
@@ -133,6 +134,56 @@ check-well-taps:
 	$(call WELL_TAPS,pfd_top,$(TOP_GDS)); \
 	exit $$status
 
+# PRODUCTION TEST
+# The TAP set and the memory test credit their faults to the ATPG's fault list, so they run first. The
+# ATPG keeps one thread count, because its patterns repeat exactly only at a fixed count.
+ATPG_DIR = $(CHECK_DIR)/atpg
+ATPG_THREADS ?= 4
+ATPG_SEED ?= 1
+ATPG_BIN = $(BUILD)/atpg/pfd_atpg
+LIBERTY_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# A run that crashes or is killed prints no verdict of its own, so it gets its FAIL line here.
+TEST_SET = log=$(CHECK_DIR)/$(1).log; { $(2); } > $$log 2>&1; rc=$$?; cat $$log; \
+	test $$rc = 0 || { grep -q '^FAIL' $$log || echo "FAIL $(1): exit $$rc, see $$log"; exit 1; }
+
+$(ATPG_BIN): $(wildcard atpg/src/*.cpp atpg/src/*.h) atpg/Makefile
+	$(MAKE) --no-print-directory -C atpg BUILD=$(abspath $(BUILD))
+
+# The TAP set loads the memory-test status registers through the chains, which the synthesized
+# netlists do not have.
+TAP_SCAN_LOAD = $(if $(filter 1_synth,$(CHECK_STAGE)),--no-scan-load)
+
+check-tap-set: $(NETLISTS)
+	@mkdir -p $(ATPG_DIR); $(call TEST_SET,tap_set,timeout 900 $(PYTHON_EXE) scripts/tap_patterns.py \
+	  --netlist $(TOP_NETLIST) $(TAP_SCAN_LOAD) --out $(ATPG_DIR)/tap.stil && timeout 900 $(PYTHON_EXE) \
+	  scripts/tap_faults.py --netlist $(TOP_NETLIST) --patterns $(ATPG_DIR)/tap.stil --out $(ATPG_DIR) \
+	  --plant 'u_tap/ir_reg[2]/D=1' --plant 'u_tap/mbist_start_reg/RESETN=1' --plant 'u_bist_ctrl/status_done_reg/D=1')
+
+check-memtest-set: $(NETLISTS)
+	@mkdir -p $(ATPG_DIR); $(call TEST_SET,memtest_set,timeout 3600 $(PYTHON_EXE) scripts/memtest_patterns.py \
+	  --netlist $(TOP_NETLIST) --netlist $(PART_NETLIST) $(addprefix --macro-model ,$(MACRO_MODELS)) \
+	  --out $(ATPG_DIR)/memtest.stil --simulate $(CHECK_DIR)/memtest_sim && timeout 900 $(PYTHON_EXE) \
+	  scripts/memtest_credit.py --part $(PART_NETLIST) --top $(TOP_NETLIST) --out $(ATPG_DIR))
+
+check-atpg: $(NETLISTS) $(ATPG_BIN) check-tap-set check-memtest-set
+	@mkdir -p $(ATPG_DIR); $(call TEST_SET,atpg,$(ATPG_BIN) --top pfd_top --netlist $(TOP_NETLIST) \
+	  --netlist $(PART_NETLIST) --liberty $(LIBERTY_DIR) --chains $(TOP_ORDER) --part-chains $(PART_ORDER) \
+	  --constraints constraints/pfd_top.atpg --threads $(ATPG_THREADS) --seed $(ATPG_SEED) --time-limit 3600 \
+	  --credit $(ATPG_DIR)/tap_credit.tsv --credit $(ATPG_DIR)/memtest_credit.tsv --out $(ATPG_DIR) && \
+	  $(PYTHON_EXE) scripts/test_coverage.py --faults $(ATPG_DIR)/faults.tsv --table $(ATPG_DIR)/coverage.rst)
+
+# Every pattern with direct load and unload, the first ten of each set through the chains, on a chip
+# netlist in which each partition copy is its own module. The model is compiled once with the planted
+# check's fault sites, which stay transparent while no fault is selected.
+check-patterns: $(NETLISTS)
+	@$(call TEST_SET,patterns,$(PYTHON_EXE) patsim/full.py --part $(PART_NETLIST) --top $(TOP_NETLIST) \
+	  --atpg $(ATPG_DIR) --out $(CHECK_DIR)/patterns --workers 3 --timeout 1800 --plant)
+
+check-planted: $(NETLISTS)
+	@$(call TEST_SET,planted,$(PYTHON_EXE) patsim/planted.py --part $(PART_NETLIST) --top $(TOP_NETLIST) \
+	  --atpg $(ATPG_DIR) --out $(CHECK_DIR)/planted --workers 3 --timeout 900 --bench $(CHECK_DIR)/patterns)
+
 # SELF-TESTS
 # Each builds its bad input at run time from the partition's database or netlist of CHECK_STAGE, or
 # from the small design in tests/cases/flat_sta, and expects its check to fail for that reason.
@@ -181,6 +232,13 @@ check-bist-sim-selftest: $(NETLISTS)
 	  $(addprefix --macro-model ,$(MACRO_MODELS)) --out $(SELFTEST_DIR)/bist_sim
 	@test "$$(grep -c '^FAIL macro' $(SELFTEST_DIR)/bist_sim.log)" = 1 || \
 	  { echo "FAIL bist-sim self-test: other macros failed too"; grep '^FAIL macro' $(SELFTEST_DIR)/bist_sim.log; exit 1; }
+	$(PYTHON_EXE) scripts/bad_inputs.py stuck-read-mux $(TOP_NETLIST) $(SELFTEST_DIR)/pfd_top.read_mux.v \
+	  --instance u_thr_ram/u_macro --bit 16 --value 0
+	$(EXPECT_FAIL) bist-sim-read-mux '^FAIL macro 36 .*: fails' $(SELFTEST_DIR)/bist_sim_read_mux.log \
+	  $(PYTHON_EXE) scripts/bist_sim.py --netlist $(SELFTEST_DIR)/pfd_top.read_mux.v --netlist $(PART_NETLIST) \
+	  $(addprefix --macro-model ,$(MACRO_MODELS)) --out $(SELFTEST_DIR)/bist_sim_read_mux
+	@test "$$(grep -c '^FAIL macro' $(SELFTEST_DIR)/bist_sim_read_mux.log)" = 1 || \
+	  { echo "FAIL bist-sim read-mux self-test: other macros failed too"; grep '^FAIL macro' $(SELFTEST_DIR)/bist_sim_read_mux.log; exit 1; }
 
 check-reset-x-selftest: $(NETLISTS)
 	@mkdir -p $(SELFTEST_DIR)
@@ -241,3 +299,53 @@ check-well-taps-selftest:
 	$(RUN_WELL_TAPS) --gds $(PART_GDS) --top pfd_part --drop-taps $(SELFTEST_DIR)/pfd_part.untapped.gds
 	$(EXPECT_FAIL) well-taps '^FAIL well-taps pfd_part: 1 of [0-9]+ n-wells have no tap' $(SELFTEST_DIR)/well_taps.log \
 	  $(RUN_WELL_TAPS) --gds $(SELFTEST_DIR)/pfd_part.untapped.gds --top pfd_part
+
+# One expected tdo level is flipped, so the clean run must disagree with the file.
+check-tap-set-selftest: $(NETLISTS)
+	@mkdir -p $(SELFTEST_DIR)/tap
+	$(PYTHON_EXE) scripts/tap_patterns.py --netlist $(TOP_NETLIST) $(TAP_SCAN_LOAD) --out $(SELFTEST_DIR)/tap/tap.stil
+	sed '0,/"tdo"=H/s//"tdo"=L/' $(SELFTEST_DIR)/tap/tap.stil > $(SELFTEST_DIR)/tap/tap.flipped.stil
+	$(EXPECT_FAIL) tap-set '^FAIL clean run' $(SELFTEST_DIR)/tap_faults.log \
+	  timeout 900 $(PYTHON_EXE) scripts/tap_faults.py --netlist $(TOP_NETLIST) \
+	  --patterns $(SELFTEST_DIR)/tap/tap.flipped.stil --out $(SELFTEST_DIR)/tap
+
+# One memory-side input of a read multiplexer of the threshold memory is tied to 0. The memory test
+# from the TAP must then read that macro's fail flag and no other, and the credit must see it.
+check-memtest-set-selftest: $(NETLISTS)
+	@mkdir -p $(SELFTEST_DIR)
+	$(PYTHON_EXE) scripts/bad_inputs.py stuck-read-mux $(TOP_NETLIST) $(SELFTEST_DIR)/pfd_top.read_mux.memtest.v \
+	  --instance u_thr_ram/u_macro --bit 16 --value 0
+	$(EXPECT_FAIL) memtest-set '^FAIL status: bit 38 \(fail of macro 36\)' $(SELFTEST_DIR)/memtest_set.log \
+	  timeout 3600 $(PYTHON_EXE) scripts/memtest_patterns.py --netlist $(SELFTEST_DIR)/pfd_top.read_mux.memtest.v \
+	  --netlist $(PART_NETLIST) $(addprefix --macro-model ,$(MACRO_MODELS)) \
+	  --out $(SELFTEST_DIR)/memtest/memtest.stil --simulate $(SELFTEST_DIR)/memtest_sim
+	@test "$$(grep -c '^FAIL status: .*(fail of macro' $(SELFTEST_DIR)/memtest_set.log)" = 1 || \
+	  { echo "FAIL memtest-set self-test: other fail flags read too"; grep '^FAIL status' $(SELFTEST_DIR)/memtest_set.log; exit 1; }
+	$(EXPECT_FAIL) memtest-credit '^FAIL u_thr_ram clean' $(SELFTEST_DIR)/memtest_credit.log \
+	  timeout 900 $(PYTHON_EXE) scripts/memtest_credit.py --part $(PART_NETLIST) \
+	  --top $(SELFTEST_DIR)/pfd_top.read_mux.memtest.v --out $(SELFTEST_DIR)/memtest_credit
+
+# The ATPG's own known-answer test, a netlist with an unknown cell, and the coverage check on the
+# fault list of check-atpg with the chain-test credit taken away.
+check-atpg-selftest: $(ATPG_BIN)
+	@mkdir -p $(SELFTEST_DIR)
+	sh atpg/tests/run.sh $(ATPG_BIN) $(SELFTEST_DIR)/atpg_known
+	$(EXPECT_FAIL) atpg '^FAIL: unknown cell AND2x9_ASAP7_75t_R' $(SELFTEST_DIR)/atpg_bad_cell.log \
+	  $(ATPG_BIN) --top tiny --netlist atpg/tests/bad_cell.v --liberty $(LIBERTY_DIR) \
+	  --chains atpg/tests/tiny_chains.tsv --constraints atpg/tests/tiny.atpg --out $(SELFTEST_DIR)/atpg_bad_cell
+	@test -s $(ATPG_DIR)/faults.tsv || { echo "FAIL test-coverage self-test: run check-atpg first"; exit 1; }
+	awk -F'\t' -v OFS='\t' '$$4 == "DC" { $$4 = "UD" } 1' $(ATPG_DIR)/faults.tsv > $(SELFTEST_DIR)/faults.no_chain.tsv
+	$(EXPECT_FAIL) test-coverage '^FAIL stuck-at chip: test coverage' $(SELFTEST_DIR)/test_coverage.log \
+	  $(PYTHON_EXE) scripts/test_coverage.py --faults $(SELFTEST_DIR)/faults.no_chain.tsv
+
+# A tied fault claimed as detected, one unload bit turned over and a missing set, on a partition-level
+# ATPG run made here. The planted check and the pattern simulation share these bad inputs.
+check-planted-selftest: check-patterns-selftest
+
+check-patterns-selftest: $(ATPG_BIN)
+	@mkdir -p $(SELFTEST_DIR)
+	$(ATPG_BIN) --top pfd_part --netlist $(PART_NETLIST) --liberty $(LIBERTY_DIR) --chains $(PART_ORDER) \
+	  --constraints constraints/pfd_part.atpg --threads $(ATPG_THREADS) --seed $(ATPG_SEED) \
+	  --out $(SELFTEST_DIR)/atpg_part > $(SELFTEST_DIR)/atpg_part.log 2>&1 || \
+	  { tail -5 $(SELFTEST_DIR)/atpg_part.log; echo "FAIL $@: the partition's ATPG run failed"; exit 1; }
+	bash patsim/bad_inputs.sh $(PART_NETLIST) $(SELFTEST_DIR)/atpg_part $(SELFTEST_DIR)/patsim 3

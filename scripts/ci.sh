@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Landing checks: sign-off function groups at both levels (coverage since the RTL freeze), both levels
-# through placement with the flow's checks, early sign-off of both levels, and the floorplan check.
+# through placement with the flow's checks, early sign-off of both levels, a short ATPG run with its
+# pattern simulation and planted faults, and the floorplan check.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -42,6 +43,21 @@ step part-flow make part-report THREADS="$threads"
 step part-early signoff run signoff/pfd_part.toml --early build/pfd_part/3_place.odb --out "$out/signoff-part-early"
 step top-flow make top-place TOP_PART_VIEWS=placed THREADS="$threads"
 step top-early signoff run signoff/pfd_top.toml --early build/pfd_top/3_place.odb --out "$out/signoff-top-early"
+
+# PRODUCTION TEST, SHORT
+# The ATPG's known-answer test, then stuck-at patterns on the placed partition, simulated in the gate
+# model and checked with planted faults.
+atpg_short() {
+    local netlist=$out/atpg/pfd_part.v
+    mkdir -p "$out/atpg"
+    ODB=build/pfd_part/3_place.odb NETLIST="$netlist" openroad -no_init -exit scripts/write_netlist.tcl || return 1
+    build/atpg/pfd_atpg --top pfd_part --netlist "$netlist" --chains build/pfd_part/scan_chains.tsv \
+        --liberty "$FLOW_HOME/platforms/asap7/lib/NLDM" --constraints constraints/pfd_part.atpg \
+        --sets stuck_clk --max-patterns 64 --threads 2 --seed 1 --time-limit 600 --out "$out/atpg/part" || return 1
+    bash patsim/short.sh "$netlist" "$out/atpg/part" "$out/atpg/short" 3
+}
+step atpg-known-answer make -C atpg BUILD="$PWD/build" test
+step atpg-short atpg_short
 
 # FLOORPLAN AND SCAN TARGETS, and the check seen failing on a turned SRAM
 step floorplan-check make check-floorplan TOP_PART_VIEWS=placed TOP_CHAINS_STITCHED=1 THREADS="$threads"
