@@ -1,7 +1,6 @@
 // Wrapper of one fakeram_256x64 macro with its BIST multiplexers, fail flag and scan observe register.
 module pfd_sram_256x64 (
   input  logic         clk,
-  input  logic         rst_n,
   input  logic         test_mode,
   input  logic         ce,
   input  logic         we,
@@ -19,10 +18,10 @@ module pfd_sram_256x64 (
   output logic         bist_fail
 );
 
-  logic [7:0]   macro_addr;
-  logic         macro_ce;
-  logic         macro_we;
-  logic [63:0]  macro_wd;
+  (* keep *) logic [7:0]   macro_addr;
+  (* keep *) logic         macro_ce;
+  (* keep *) logic         macro_we;
+  (* keep *) logic [63:0]  macro_wd;
   logic [63:0]  macro_rd;
   logic [63:0]  observe;
   (* keep *) logic [63:0]  read_word;   // drives rdata and the compare
@@ -43,7 +42,7 @@ module pfd_sram_256x64 (
   );
 
   // STICKY FAIL FLAG
-  // The flag ignores rst_n so that it survives a pipeline reset held through the test.
+  // The flag has no reset, so that it survives a pipeline reset held through the test.
   // The engine holds bist_clear high while it is in reset, which clears it instead.
   // The compare reads the test-mode multiplexer's output, so that March C- also tests the
   // multiplexer's memory-side inputs, which scan capture cannot reach. read_word is kept through
@@ -59,13 +58,13 @@ module pfd_sram_256x64 (
 
   // SCAN OBSERVE REGISTER
   // In test_mode the macro is replaced by this register, so scan capture sees the logic
-  // in front of the macro and controls the logic behind it.
+  // in front of the macro and controls the logic behind it. The register has no reset, and the
+  // macro's inputs are kept through synthesis, so that it reads the multiplexers that drive the
+  // macro. With the pipeline reset, which is low through the memory test, synthesis dropped the BIST
+  // side from its input and built a copy of the multiplexers, which left those that drive the macro
+  // unobserved.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      observe <= '0;
-    end else begin
-      observe <= macro_wd ^ {54'd0, macro_addr, macro_we, macro_ce};
-    end
+    observe <= macro_wd ^ {54'd0, macro_addr, macro_we, macro_ce};
   end
 
   assign read_word = test_mode ? observe : macro_rd;

@@ -118,7 +118,6 @@ module pfd_region_accum (
 
   pfd_sram_256x128 u_region_ram (
     .clk         (clk),
-    .rst_n       (rst_n),
     .test_mode   (test_mode),
     .ce          (ram_ce),
     .we          (ram_we),

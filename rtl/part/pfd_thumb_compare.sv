@@ -105,7 +105,6 @@ module pfd_thumb_compare #(
   // Bank b exists when CHANNELS is above 4b. The layout flow finds the banks by these names.
   pfd_sram_256x64 u_thumb_ram0 (
     .clk         (clk),
-    .rst_n       (rst_n),
     .test_mode   (test_mode),
     .ce          (ram_ce[0]),
     .we          (ram_we[0]),
@@ -125,7 +124,6 @@ module pfd_thumb_compare #(
 
   pfd_sram_256x64 u_thumb_ram1 (
     .clk         (clk),
-    .rst_n       (rst_n),
     .test_mode   (test_mode),
     .ce          (ram_ce[1]),
     .we          (ram_we[1]),
@@ -145,7 +143,6 @@ module pfd_thumb_compare #(
 
   pfd_sram_256x64 u_thumb_ram2 (
     .clk         (clk),
-    .rst_n       (rst_n),
     .test_mode   (test_mode),
     .ce          (ram_ce[2]),
     .we          (ram_we[2]),
@@ -165,7 +162,6 @@ module pfd_thumb_compare #(
 
   pfd_sram_256x64 u_thumb_ram3 (
     .clk         (clk),
-    .rst_n       (rst_n),
     .test_mode   (test_mode),
     .ce          (ram_ce[3]),
     .we          (ram_we[3]),
@@ -186,7 +182,6 @@ module pfd_thumb_compare #(
   if (BANKS > 4) begin : g_bank4
     pfd_sram_256x64 u_thumb_ram4 (
       .clk         (clk),
-      .rst_n       (rst_n),
       .test_mode   (test_mode),
       .ce          (ram_ce[4]),
       .we          (ram_we[4]),
@@ -211,7 +206,6 @@ module pfd_thumb_compare #(
   if (BANKS > 5) begin : g_bank5
     pfd_sram_256x64 u_thumb_ram5 (
       .clk         (clk),
-      .rst_n       (rst_n),
       .test_mode   (test_mode),
       .ce          (ram_ce[5]),
       .we          (ram_we[5]),
@@ -236,7 +230,6 @@ module pfd_thumb_compare #(
   if (BANKS > 6) begin : g_bank6
     pfd_sram_256x64 u_thumb_ram6 (
       .clk         (clk),
-      .rst_n       (rst_n),
       .test_mode   (test_mode),
       .ce          (ram_ce[6]),
       .we          (ram_we[6]),
@@ -261,7 +254,6 @@ module pfd_thumb_compare #(
   if (BANKS > 7) begin : g_bank7
     pfd_sram_256x64 u_thumb_ram7 (
       .clk         (clk),
-      .rst_n       (rst_n),
       .test_mode   (test_mode),
       .ce          (ram_ce[7]),
       .we          (ram_we[7]),

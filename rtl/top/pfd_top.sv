@@ -57,7 +57,7 @@ module pfd_top (
   logic       log_rst_n;
   logic [3:0] count_rst_n;       // tile and drop counters
   logic       regs_rst_n;
-  logic       memory_rst_n;      // SRAM wrappers and their engines
+  logic       memory_rst_n;      // memory-test engines
   logic       bist_en;
 
   pfd_reset_sync u_rst_sync (
@@ -433,7 +433,6 @@ module pfd_top (
 
   pfd_sram_128x64 u_thr_ram (
     .clk         (clk),
-    .rst_n       (memory_rst_n),
     .test_mode   (test_mode),
     .ce          (thr_ce),
     .we          (thr_we),
@@ -453,7 +452,6 @@ module pfd_top (
 
   pfd_sram_128x64 u_state_ram (
     .clk         (clk),
-    .rst_n       (memory_rst_n),
     .test_mode   (test_mode),
     .ce          (state_ce),
     .we          (state_we),
@@ -473,7 +471,6 @@ module pfd_top (
 
   pfd_sram_256x64 u_log_ram (
     .clk         (clk),
-    .rst_n       (memory_rst_n),
     .test_mode   (test_mode),
     .ce          (log_ce),
     .we          (log_we),
