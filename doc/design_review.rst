@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and who worked concrete cases through it. A
-second reading of the plan added the cases S1 to S6. Each finding below is
+second reading of the plan added the cases S1 to S6, and a reading of the
+planned production test program the cases T1 to T5. Each finding below is
 shown with its failing case, the fix now in the specification, and the
 bench run or flow step that covers it. Bench runs are named by their
 ``+test`` argument.
@@ -141,6 +142,55 @@ bench run or flow step that covers it. Bench runs are named by their
      - Held data has no reset and loads only while the handshake is idle;
        a request pending after reset is answered with an error.
      - ``+test=resets``
+   * - T1
+     - An ATPG that frees ``test_mode``, ``scan_en`` and ``trst_n`` and
+       scans every flop treats the TAP and synchronizer flops as scanned
+       and merges the three clocks into one domain. One that keeps a flag
+       for every pattern and fault runs out of memory on the chip.
+     - serious
+     - The ATPG holds the protocol's pins, keeps the TAP and synchronizer
+       flops as non-scan cells, captures one domain in a pattern and
+       keeps one flag per fault. It was run first on the partition alone
+       with its run time and peak memory recorded.
+     - ``make check-atpg``, the first partition run in the run records
+   * - T2
+     - The SI, SE and clock pins of the scan flops carry about 12% of the
+       stuck-at faults, which no capture pattern can reach.
+     - serious
+     - A class of faults detected by the chain test, credited by a
+       simulation of the flush or by a stated rule that planted faults
+       confirm. Transition coverage is given with and without it.
+     - ``make check-atpg`` (class rows), ``make check-planted`` (draws
+       from that class)
+   * - T3
+     - A launch-on-capture pattern that loads ``u_bist_ctrl/bist_en_reg``
+       at 1 launches along paths from the spine into every partition that
+       no mode times.
+     - serious
+     - The register is 0 after every load and its D a known 0 in every
+       capture frame, as in the capture constraints.
+     - ``constraints/pfd_top.atpg`` against ``pfd_top.capture.sdc``
+   * - T4
+     - A planted-fault check on the shared partition module faults all
+       four copies at once, a forced net faults every branch, and 50 draws
+       pass a 2% overstatement of the coverage with a chance of 36%.
+     - serious
+     - Each copy is its own module in the check, a fault sits on one pin,
+       300 draws are taken for each level and model, and 50 more from the
+       redundant and tied classes are each proven undetectable.
+     - ``make check-planted``
+   * - T5
+     - With ``test_mode`` at 1 the TAP and the memory side of the SRAM read
+       multiplexers are constant or unobserved, and March C- compared the
+       macro output before the multiplexer, so a stuck read-path bit
+       passed every test.
+     - serious
+     - Redundant only with the test pins and resets free, tied only on tie
+       nets, blocked faults kept in the total. The TAP set is
+       fault-simulated, and the memory test compares the multiplexer's
+       output.
+     - ``make check-tap-set``, ``make check-memtest-set``, the read
+       multiplexer self-test of ``make checks-selftest``
    * - N1
      - The ``cells`` setting of twice the estimate relaxes the size bar.
      - not adopted

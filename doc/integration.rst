@@ -203,3 +203,108 @@ by the flow to ``build/pfd_top/scan_chains.tsv`` and
 final databases by ``make doc-chains``.
 
 .. include:: scan_chains.rst
+
+Production test
+~~~~~~~~~~~~~~~
+
+The production test program runs the sets below in this order. Each set is
+a STIL file (IEEE 1450) that names ports and cells as the final netlists
+do. ``make checks`` writes the sets from the final netlists into
+``build/checks/6_final/atpg/``, with the fault list and the coverage report,
+and ``make handoff`` copies them into the hand-off, whose manifest gives
+each file's size and sha256. The files are not kept in the repository.
+
+=====  ==============  ==========================================  ===============================
+Order  Set             Clocks                                      Tests
+=====  ==============  ==========================================  ===============================
+1      ``tap``         ``tck`` 20 ns, four ``clk`` pulses           TAP, IR capture, IDCODE, BYPASS,
+                                                                   memory-test status
+2      ``flush``       shift only                                  chains (chain test)
+3      ``stuck_clk``   one ``clk`` pulse                           stuck-at, ``clk`` domain
+4      ``stuck_ring``  one ``ring_clk`` pulse                      stuck-at, ``ring_clk`` domain
+5      ``trans_clk``   two ``clk`` pulses 941 ps apart             transition, ``clk`` domain
+6      ``trans_ring``  two ``ring_clk`` pulses 4.0 ns apart        transition, ``ring_clk`` domain
+7      ``memtest``     ``clk`` 941 ps, ``tck``                     March C- on all 39 macros
+=====  ==============  ==========================================  ===============================
+
+A scan pattern shifts 437 cycles of 5 ns (the longest chain) while the
+previous response shifts out, then takes a 5 ns settle cycle, its capture
+pulses and another 5 ns cycle, about 2.2 us in all. The TAP set holds
+``rst_n`` low, gives four ``clk`` pulses so that the memory-test status
+registers take their reset values, then loads them through the chains to
+read every status bit through MBIST_STATUS. It runs 6,799 ``tck`` cycles
+(136 us). The memory test is the sequence given above, 4,623 cycles of
+941 ps (4.35 us). The pattern counts of the scan sets are given with each
+run's coverage in the run records.
+
+Capture procedures
+^^^^^^^^^^^^^^^^^^
+
+Scan patterns follow the protocol above, and exactly one clock domain is
+pulsed in each, because ``ring_clk`` is asynchronous to ``clk``:
+
+- Stuck-at patterns strobe the outputs at the end of the settle cycle and
+  then give one pulse of their domain.
+- Transition patterns launch on the first pulse and capture on the second
+  (launch on capture). Outputs are not strobed in them.
+- The inputs other than the clocks and ``scan_in`` take the pattern's
+  values in the settle cycle and hold them through the pulses, so no input
+  launches a transition.
+- A crossing is tested by the stuck-at patterns of the capturing domain,
+  from the value loaded into the launching domain's flop.
+
+During load and unload the inputs hold ``rst_n`` and ``ring_rst_n`` at 1 and
+every data input at 0.
+
+ATPG constraints
+^^^^^^^^^^^^^^^^
+
+The ATPG holds what the capture constraints hold by case analysis
+(``constraints/pfd_top.atpg`` and ``constraints/pfd_part.atpg``):
+
+=============================  =====================  =========================================
+Pin or register                Value                  Reason
+=============================  =====================  =========================================
+``test_mode``                  1 throughout           case analysis in capture
+``scan_en``                    0 in capture           case analysis in capture
+``trst_n``                     0 throughout           keeps the TAP's start request at 0
+``u_bist_ctrl/bist_en_reg``    0 after every load,    its QN is held at 1 by case analysis, so
+                               D 0 in every frame     no pattern may launch along its untimed
+                                                      paths
+``bist_en`` (partition alone)  0                      case analysis in the partition's capture
+=============================  =====================  =========================================
+
+The TAP flops and the synchronizers are not scanned. Their state after a
+load is what a simulation of the load gives with the scan data unknown, and
+in capture they follow their clocks and asynchronous pins. The SRAM macros
+are black boxes, with unknown outputs and unobserved inputs, so in
+``test_mode`` the wrappers' observe registers stand in for them.
+
+Faults and classes
+^^^^^^^^^^^^^^^^^^
+
+Stuck-at and transition faults sit on every pin of every standard cell of
+the final netlists, two of each per pin, with the four partition copies
+counted apart. Test coverage is detected faults over all faults less the
+proven redundant and tied ones, fault coverage detected over all.
+
+=====  ===================================================================
+Class  Meaning
+=====  ===================================================================
+DS     detected by a scan set, in the set and pattern given
+DC     detected by the chain test (flush), by simulation or by a rule of
+       the coverage report
+DT     detected by the TAP set, in a fault simulation on the TAP's netlist
+DM     detected by the memory test, in a March C- fault simulation of each
+       wrapper
+RE     proven undetectable with ``test_mode``, ``scan_en``, ``trst_n`` and
+       the resets free
+TI     on a tie cell's net, stuck at the tie value
+BL     undetectable under the test constraints only (kept in the total)
+PD     possibly detected, counted as undetected
+UD     undetected, including aborted test generation
+=====  ===================================================================
+
+The targets are a stuck-at test coverage of 98% for the chip and for each
+level, and a transition test coverage on ``clk`` of 85% for the chip, with
+the chain test credited.

@@ -33,7 +33,7 @@ endif
 
 CHECK_TARGETS = check-scan-flush check-scan-capture check-bist-sim check-reset-x check-flat-timing check-skew \
 	check-slvt check-hold-buffers check-utilization check-chains check-scan-wirelength check-well-taps \
-	check-tap-set check-memtest-set check-atpg check-patterns check-planted
+	check-tap-set check-memtest-set check-atpg check-test-coverage check-patterns check-planted
 SELFTEST_TARGETS = $(addsuffix -selftest,$(CHECK_TARGETS))
 
 .PHONY: checks checks-selftest $(CHECK_TARGETS) $(SELFTEST_TARGETS)
@@ -170,17 +170,21 @@ check-atpg: $(NETLISTS) $(ATPG_BIN) check-tap-set check-memtest-set
 	@mkdir -p $(ATPG_DIR); $(call TEST_SET,atpg,$(ATPG_BIN) --top pfd_top --netlist $(TOP_NETLIST) \
 	  --netlist $(PART_NETLIST) --liberty $(LIBERTY_DIR) --chains $(TOP_ORDER) --part-chains $(PART_ORDER) \
 	  --constraints constraints/pfd_top.atpg --threads $(ATPG_THREADS) --seed $(ATPG_SEED) --time-limit 3600 \
-	  --credit $(ATPG_DIR)/tap_credit.tsv --credit $(ATPG_DIR)/memtest_credit.tsv --out $(ATPG_DIR) && \
-	  $(PYTHON_EXE) scripts/test_coverage.py --faults $(ATPG_DIR)/faults.tsv --table $(ATPG_DIR)/coverage.rst)
+	  --credit $(ATPG_DIR)/tap_credit.tsv --credit $(ATPG_DIR)/memtest_credit.tsv --out $(ATPG_DIR))
+
+# The targets are read apart from the ATPG run, so that a missed target does not stop the pattern checks.
+check-test-coverage: check-atpg
+	@$(call TEST_SET,test_coverage,$(PYTHON_EXE) scripts/test_coverage.py --faults $(ATPG_DIR)/faults.tsv \
+	  --table $(ATPG_DIR)/coverage.rst)
 
 # Every pattern with direct load and unload, the first ten of each set through the chains, on a chip
 # netlist in which each partition copy is its own module. The model is compiled once with the planted
 # check's fault sites, which stay transparent while no fault is selected.
-check-patterns: $(NETLISTS)
+check-patterns: $(NETLISTS) check-atpg
 	@$(call TEST_SET,patterns,$(PYTHON_EXE) patsim/full.py --part $(PART_NETLIST) --top $(TOP_NETLIST) \
 	  --atpg $(ATPG_DIR) --out $(CHECK_DIR)/patterns --workers 3 --timeout 1800 --plant)
 
-check-planted: $(NETLISTS)
+check-planted: $(NETLISTS) check-patterns
 	@$(call TEST_SET,planted,$(PYTHON_EXE) patsim/planted.py --part $(PART_NETLIST) --top $(TOP_NETLIST) \
 	  --atpg $(ATPG_DIR) --out $(CHECK_DIR)/planted --workers 3 --timeout 900 --bench $(CHECK_DIR)/patterns)
 
@@ -325,14 +329,17 @@ check-memtest-set-selftest: $(NETLISTS)
 	  timeout 900 $(PYTHON_EXE) scripts/memtest_credit.py --part $(PART_NETLIST) \
 	  --top $(SELFTEST_DIR)/pfd_top.read_mux.memtest.v --out $(SELFTEST_DIR)/memtest_credit
 
-# The ATPG's own known-answer test, a netlist with an unknown cell, and the coverage check on the
-# fault list of check-atpg with the chain-test credit taken away.
+# The ATPG's own known-answer test and a netlist with an unknown cell.
 check-atpg-selftest: $(ATPG_BIN)
 	@mkdir -p $(SELFTEST_DIR)
 	sh atpg/tests/run.sh $(ATPG_BIN) $(SELFTEST_DIR)/atpg_known
 	$(EXPECT_FAIL) atpg '^FAIL: unknown cell AND2x9_ASAP7_75t_R' $(SELFTEST_DIR)/atpg_bad_cell.log \
 	  $(ATPG_BIN) --top tiny --netlist atpg/tests/bad_cell.v --liberty $(LIBERTY_DIR) \
 	  --chains atpg/tests/tiny_chains.tsv --constraints atpg/tests/tiny.atpg --out $(SELFTEST_DIR)/atpg_bad_cell
+
+# The fault list of check-atpg with the chain-test credit taken away.
+check-test-coverage-selftest:
+	@mkdir -p $(SELFTEST_DIR)
 	@test -s $(ATPG_DIR)/faults.tsv || { echo "FAIL test-coverage self-test: run check-atpg first"; exit 1; }
 	awk -F'\t' -v OFS='\t' '$$4 == "DC" { $$4 = "UD" } 1' $(ATPG_DIR)/faults.tsv > $(SELFTEST_DIR)/faults.no_chain.tsv
 	$(EXPECT_FAIL) test-coverage '^FAIL stuck-at chip: test coverage' $(SELFTEST_DIR)/test_coverage.log \

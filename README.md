@@ -77,6 +77,36 @@ runs/19's top).
 | March C- on every macro, TAP-driven | pass on the final netlist | passes on all 39 macros in gate simulation of the final netlists, and fails as it must with stuck bits | `make check-bist-sim` |
 | Bench mutants | 85% of 30, 70% of 20 in control | partition 100% and 85%; top 96.7% and 80% | runs/20 |
 
+## Production test
+
+The production test program (the integration note, Test section) has
+seven sets: the TAP set, the chain flush, stuck-at and launch-on-capture
+transition patterns for `clk` and for `ring_clk`, and March C- from the
+TAP. `make checks` writes them as STIL from the final netlists, grades
+every fault and checks the patterns in its own gate simulation and with
+planted faults. It is not part of a release yet: the next development run
+builds the RTL of the wrappers' last change (runs/21), and Release 1.2
+follows from it.
+
+| Figure | Measured | Target | Run |
+|---|---|---|---|
+| stuck-at test coverage, chip | 96.47% | 98% | runs/21 |
+| stuck-at, each partition copy | 96.42% | 98% | runs/21 |
+| stuck-at, top's own logic | 96.73% | 98% | runs/21 |
+| transition test coverage on `clk`, chip, with chain test | 79.72% | 85% | runs/21 |
+| transition, without chain test | 67.74% | -- | runs/21 |
+| planted faults confirmed | 1,250 of 1,250 | all | runs/21 |
+
+The figures are those of the new partition placed in Release 1.1's top,
+with the TAP set's and the memory test's credit. Both coverage targets
+are missed and stand in `signoff/pending`. The
+stuck-at figures above are measured on netlists built before the last
+wrapper change, which makes the BIST multiplexers in front of each macro
+observable in scan; an ATPG run on the placed netlists of that change
+gives 97.06% for the chip before any TAP or memory-test credit (runs/21). The transition target is limited by faults that
+launch-on-capture cannot reach with `scan_en` and the inputs held: the
+SE pins alone carry about 4.4% of the transition faults.
+
 ## Release 1.1
 
 Release 1.1 takes back the top's setup margin of release 1.0 at the same
@@ -208,12 +238,18 @@ did (runs/16).
 | `doc/` | specification, interface, integration and test note, design review |
 | `runs/` | run table and records |
 | `scripts/` | the project's own checks (`scripts/checks.mk`), the floorplan check and the landing checks |
+| `atpg/` | the ATPG and fault simulator, with its known-answer test |
+| `patsim/` | the gate simulation of the test patterns and the planted-fault check |
 
 ## Tools
 
 The flow needs Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog,
 KLayout, Python 3 and the machine's `signoff` command, which is the project's
-sign-off. The ASAP7 platform of OpenROAD-flow-scripts is read in place from
+sign-off. The ATPG (`atpg/`, `pfd_atpg 1.0`) is the project's own C++ and
+links CaDiCaL from the Debian package `libcadical-dev` 1.7.4-1+b1 (the
+library reports 1.7.3), which `.ci/run` installs at that version with g++,
+zlib and z3. The planted-fault check proves its redundant and tied draws
+with z3 4.13. The ASAP7 platform of OpenROAD-flow-scripts is read in place from
 `$FLOW_HOME/platforms/asap7`.
 
 ## Commands
@@ -226,10 +262,10 @@ sign-off. The ASAP7 platform of OpenROAD-flow-scripts is read in place from
 | `make part-final part-views top-final` | both levels through routing, the routed ECO and GDS, with the partition's views |
 | `make part-eco`, `make top-eco` | the routed ECO of one level on its extracted database |
 | `make check-floorplan` | holds both placed databases to the floorplan and scan targets |
-| `make checks` | the own checks on the final databases (scan flush and capture, memory test, reset, flat timing, skew, cells, chains, well taps) |
+| `make checks` | the own checks on the final databases (scan flush and capture, memory test, reset, flat timing, skew, cells, chains, well taps, and the production test: TAP set, memory test, ATPG, coverage targets, pattern simulation, planted faults) |
 | `make checks-selftest` | each own check on a bad input, where it must fail |
 | `make signoff` | both levels to GDS, the sign-off command on each (also with the memory test as the power workload) and the own checks, with independent steps side by side (`SIGNOFF_JOBS`, default 4) |
-| `make handoff` | the hand-off views of both levels from the final databases into `build/handoff/`, with `manifest.txt` (size and sha256 of each file) |
+| `make handoff` | the hand-off views of both levels from the final databases and the seven test pattern sets of `make checks` into `build/handoff/`, with `manifest.txt` (size and sha256 of each file) |
 | `make doc-chains`, `make doc-pictures` | the chain table of the integration note and the README's pictures, from the final databases |
 | `signoff run signoff/pfd_part.toml` | sign-off of the partition alone (then `signoff/pfd_top.toml`) |
 
