@@ -63,8 +63,19 @@ FAIL on the record check alone, as expected after an RTL change::
 
 The top's well check was tried again (signoff 1.6d) and reports 1,576
 n-wells inside the partitions, the first at 329.751, 174.96 um as before.
-The top's own sign-off run and the production test checks on both of
-``dev19``'s finals were still running when this record was written.
+The top reached GDS with setup +43.3 ps and hold +10.9 ps (18,647 cells,
+2,726 um2). Its sign-off run gave SIGNOFF FAIL, on the levels check
+(the partition's report says FAIL, from its record) and open on the wells.
+
+The production test checks of ``make checks`` ran on ``dev19``'s finals
+from the current scripts (34 minutes, ATPG at 4 threads): chip stuck-at
+96.62% (partition copies 96.42%, top 97.65%), transition on ``clk``
+79.87% with chain-test credit and 67.89% without; 9,703 + 146 stuck-at and
+10,988 + 284 transition patterns and a flush of 3 loads; the TAP set
+credits 2,643 faults and the memory test 35,365. Every pattern of the
+seven sets passed in the gate simulation (460 s), and all 1,250 planted
+draws were confirmed, 4 of them from the TAP set and 2 from the memory
+test. At 2.2 us a pattern the scan sets take about 47 ms at the tester.
 
 ATPG
 ----
@@ -95,6 +106,8 @@ placed netlists of ``2c6ceee``         1,489 s   1,027 MB      97.06%      81.25
 (3 threads, no credit)
 ``dev19`` partition in Release 1.1's   929 s     934 MB        96.47%      79.72% / 67.74%
 top, TAP and memory-test credit
+``dev19`` finals, TAP and memory-test  952 s     1,211 MB      96.62%      79.87% / 67.89%
+credit (``make checks``)
 =====================================  ========  ============  ==========  ==========================
 
 The first chip version credited 21 transition faults wrongly, which the

@@ -36,7 +36,8 @@ Run    What                                  Stage        WNS (ps)    TNS (ps)  
 19     top, upper-level flops moved (dev17)  sign-off     +40.3       0         +11.6 ps  0          0      2,702 um2, OPEN on wells
 20     Release 1.1, partition, clean build   signed off   +42.5       0         +8.6 ps   0          0      24,213 cells, 3,368 um2
 20     Release 1.1, top, clean build         sign-off     +40.3       0         +11.6 ps  0          0      18,474 cells, 2,702 um2
-21     partition, read_word kept (dev19)     sign-off     +39.9       0         +8.0 ps   0          0      19,592 cells, 3,304 um2, record failed
+21     partition, read_word kept (dev19)     sign-off     +39.9       0         +8.0 ps   0          0      23,433 cells, 3,304 um2, record failed
+21     top, read_word kept (dev19)           sign-off     +43.3       0         +10.9 ps  0          0      18,647 cells, 2,726 um2, levels failed
 =====  ====================================  ===========  ==========  ========  ========  =========  =====  =====================
 
 Timing is at SS with 5% OCV and 28 ps of setup uncertainty, with ideal

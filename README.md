@@ -90,17 +90,18 @@ follows from it.
 
 | Figure | Measured | Target | Run |
 |---|---|---|---|
-| stuck-at test coverage, chip | 96.47% | 98% | runs/21 |
+| stuck-at test coverage, chip | 96.62% | 98% | runs/21 |
 | stuck-at, each partition copy | 96.42% | 98% | runs/21 |
-| stuck-at, top's own logic | 96.73% | 98% | runs/21 |
-| transition test coverage on `clk`, chip, with chain test | 79.72% | 85% | runs/21 |
-| transition, without chain test | 67.74% | -- | runs/21 |
+| stuck-at, top's own logic | 97.65% | 98% | runs/21 |
+| transition test coverage on `clk`, chip, with chain test | 79.87% | 85% | runs/21 |
+| transition, without chain test | 67.89% | -- | runs/21 |
 | planted faults confirmed | 1,250 of 1,250 | all | runs/21 |
 
-The figures are those of the new partition placed in Release 1.1's top,
-with the TAP set's and the memory test's credit. Both coverage targets
-are missed and stand in `signoff/pending`. The
-stuck-at figures above are measured on netlists built before the last
+The figures are those of the development build of runs/21 (`dev19`), with
+the TAP set's and the memory test's credit, from `make checks` in 34
+minutes: 9,849 stuck-at and 11,272 transition patterns, every one passing
+in the gate simulation. Both coverage targets are missed and stand in
+`signoff/pending`. The stuck-at figures above are measured on netlists built before the last
 wrapper change, which makes the BIST multiplexers in front of each macro
 observable in scan; an ATPG run on the placed netlists of that change
 gives 97.06% for the chip before any TAP or memory-test credit (runs/21). The transition target is limited by faults that
