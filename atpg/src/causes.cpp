@@ -1,5 +1,7 @@
 #include "flow.h"
 
+#include <random>
+
 // CAUSES
 
 Causes findCauses(const Design &d, bool transition) {
@@ -92,4 +94,66 @@ bool Causes::untestable(const Design &d, int fault, bool transition, int domain)
   if (p.output || lc.kind == Kind::ScanFlop || lc.kind == Kind::Icg || lc.kind == Kind::AsyncFlop)
     return !observable[p.net];
   return pinBlocked[pin] != 0;
+}
+
+// REGISTERS THAT CHANGE IN THE LAUNCH FRAME
+// For the report only: random loads under the test constraints, one launch pulse of each domain, and
+// the registers whose state differs after it. A net that no changed register feeds cannot launch in
+// those frames, which points at registers held by the constraints or by logic that the test cannot move.
+void findChanging(const Design &d, Causes &c, uint64_t seed, int blocks) {
+  std::mt19937_64 rng(seed);
+  Simulator sim(d);
+  c.changing.assign(d.flops.size(), 0);
+  c.randomFrames = blocks * 64;
+  for (int domain = 0; domain < 2; domain++)
+    for (int k = 0; k < blocks; k++) {
+      Block b;
+      b.count = 64;
+      b.stateOne.assign(d.flops.size(), 0);
+      b.stateZero.assign(d.flops.size(), 0);
+      b.piOne.assign(d.nl.ports.size(), 0);
+      b.piZero.assign(d.nl.ports.size(), 0);
+      for (size_t f = 0; f < d.flops.size(); f++) {
+        const Flop &fl = d.flops[f];
+        if (!fl.scan) {
+          if (fl.loadState == 1)
+            b.stateOne[f] = ~0ull;
+          else if (fl.loadState == 0)
+            b.stateZero[f] = ~0ull;
+          continue;
+        }
+        u64 w = fl.fixed >= 0 ? (fl.fixed ? ~0ull : 0) : rng();
+        b.stateOne[f] = w;
+        b.stateZero[f] = ~w;
+      }
+      for (int i : d.pis) {
+        int h = d.piHold[i];
+        if (h == 2)
+          continue;
+        u64 w = h == 1 ? ~0ull : h == 0 ? 0 : rng();
+        if (h < 0 && d.nl.ports[i].name.find("rst_n") != std::string::npos)
+          w |= rng() | rng();
+        b.piOne[i] = w;
+        b.piZero[i] = ~w;
+      }
+      sim.run(b, domain, true);
+      for (size_t f = 0; f < d.flops.size(); f++) {
+        if (d.flops[f].domain != domain)
+          continue;
+        u64 changed = ((b.stateOne[f] & b.state2Zero[f]) | (b.stateZero[f] & b.state2One[f])) & b.valid;
+        if (changed)
+          c.changing[f] |= (uint8_t)(1 << domain);
+      }
+    }
+  size_t nNets = d.nl.netNames.size();
+  c.reach.assign(nNets, 0);
+  for (size_t f = 0; f < d.flops.size(); f++)
+    if (d.flops[f].qn >= 0)
+      c.reach[d.flops[f].qn] |= c.changing[f];
+  for (const Gate &g : d.gates) {
+    uint8_t m = 0;
+    for (int n : g.in)
+      m |= c.reach[n];
+    c.reach[g.out] |= m;
+  }
 }

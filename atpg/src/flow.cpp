@@ -769,6 +769,7 @@ void Flow::run() {
   readCredits();
   stuckCauses = findCauses(d, false);
   transCauses = findCauses(d, true);
+  findChanging(d, transCauses, opt.seed + 7919, 64);
   phase("faults", t0);
 
   if (const char *debug = getenv("ATPG_DEBUG")) {

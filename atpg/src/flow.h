@@ -23,10 +23,14 @@ struct Causes {
   std::vector<uint8_t> observable;
   std::vector<uint8_t> pinBlocked;
   std::vector<uint8_t> launch; // per net: bit per domain whose cells feed it
+  std::vector<uint8_t> changing; // per flop: bit per domain, changed in a random launch frame
+  std::vector<uint8_t> reach;    // per net: bit per domain, fed by a register that changed
+  int randomFrames = 0;
   bool untestable(const Design &d, int fault, bool transition, int domain) const;
 };
 
 Causes findCauses(const Design &d, bool transition);
+void findChanging(const Design &d, Causes &c, uint64_t seed, int blocks);
 
 struct Options {
   std::string commandLine;

@@ -985,6 +985,8 @@ void Flow::writeCoverage() {
       return 1;
     if (m && (netConst != 2 || !(causes.launch[pin.net] & 3)))
       return 4;
+    if (m && !(causes.reach[pin.net] & 3))
+      return 6;
     if (blocked)
       return 2;
     if (d.xSource[pin.net] & 1)
@@ -1035,15 +1037,15 @@ void Flow::writeCoverage() {
       o << "\n";
     }
     o << "\nBlocked and undetected faults by unit and cause (uncollapsed, largest first)\n";
-    std::snprintf(line, sizeof line, "  %-8s %-26s %7s %7s %8s %8s %8s %8s %8s %8s  %s\n", "group", "unit", "BL",
-                  "UD+PD", "scan_en", "constant", "blocked", "macro X", "launch", "other", "example");
+    std::snprintf(line, sizeof line, "  %-8s %-26s %7s %7s %8s %8s %8s %8s %8s %8s %8s  %s\n", "group", "unit", "BL",
+                  "UD+PD", "scan_en", "constant", "blocked", "macro X", "launch", "held", "other", "example");
     o << line;
     for (const std::string &g : groups) {
       if (g == "chip")
         continue;
       struct Row {
         long bl = 0, ud = 0;
-        long cause[6] = {0};
+        long cause[7] = {0};
         std::string example;
       };
       std::map<std::string, Row> units;
@@ -1074,9 +1076,9 @@ void Flow::writeCoverage() {
         if (shown++ >= 15)
           break;
         const Row &row = units[u.second];
-        std::snprintf(line, sizeof line, "  %-8s %-26s %7ld %7ld %8ld %8ld %8ld %8ld %8ld %8ld  %s\n", g.c_str(),
-                      u.second.c_str(), row.bl, row.ud, row.cause[0], row.cause[1], row.cause[2], row.cause[3],
-                      row.cause[4], row.cause[5], row.example.c_str());
+        std::snprintf(line, sizeof line, "  %-8s %-26s %7ld %7ld %8ld %8ld %8ld %8ld %8ld %8ld %8ld  %s\n",
+                      g.c_str(), u.second.c_str(), row.bl, row.ud, row.cause[0], row.cause[1], row.cause[2],
+                      row.cause[3], row.cause[4], row.cause[6], row.cause[5], row.example.c_str());
         o << line;
       }
     }
@@ -1085,12 +1087,13 @@ void Flow::writeCoverage() {
   // CAUSES OF UNDETECTED FAULTS
   const char *causeNames[] = {"scan enable held at 0 in capture", "net constant under the test constraints",
                               "unobservable under the test constraints", "fed by a macro output (X)",
-                              "transition on a net without a launch", "other (X masking, abort, sequential)"};
+                              "transition on a net without a launch", "other (X masking, abort, sequential)",
+                              "fed by no register that changed in the random launch frames"};
   for (int m = 0; m < 2; m++) {
     const Model &model = m ? trans : stuck;
     o << "Causes of " << (m ? "transition" : "stuck-at") << " faults left undetected (BL, PD, UD, uncollapsed)\n";
     std::map<std::string, std::vector<long>> table;
-    std::vector<std::string> example(6);
+    std::vector<std::string> example(7);
     for (size_t p = 0; p < d.nl.pins.size(); p++) {
       if (!faults.used[p])
         continue;
@@ -1102,25 +1105,77 @@ void Flow::writeCoverage() {
         int cause = causeOfFault(m, (int)p, v);
         std::string g = copyOf(d, pin.cell);
         auto &row = table[g];
-        row.resize(6, 0);
+        row.resize(7, 0);
         row[cause]++;
         if (example[cause].empty())
           example[cause] = pinName(d, (int)p) + " " + (m ? (v ? "stf" : "str") : (v ? "sa1" : "sa0"));
       }
     }
-    std::snprintf(line, sizeof line, "  %-8s %8s %8s %8s %8s %8s %8s\n", "group", "scan_en", "constant", "blocked",
-                  "macro X", "no launch", "other");
+    std::snprintf(line, sizeof line, "  %-8s %8s %8s %8s %8s %8s %8s %8s\n", "group", "scan_en", "constant",
+                  "blocked", "macro X", "no launch", "held", "other");
     o << line;
     for (auto &row : table) {
-      std::snprintf(line, sizeof line, "  %-8s %8ld %8ld %8ld %8ld %8ld %8ld\n", row.first.c_str(), row.second[0],
-                    row.second[1], row.second[2], row.second[3], row.second[4], row.second[5]);
+      std::snprintf(line, sizeof line, "  %-8s %8ld %8ld %8ld %8ld %8ld %8ld %8ld\n", row.first.c_str(),
+                    row.second[0], row.second[1], row.second[2], row.second[3], row.second[4], row.second[6],
+                    row.second[5]);
       o << line;
     }
-    for (int k = 0; k < 6; k++)
+    for (int k = 0; k < 7; k++)
       if (!example[k].empty())
         o << "  " << causeNames[k] << ", for example " << example[k] << "\n";
     o << "\n";
   }
+
+  // HELD REGISTERS
+  o << "Scan registers of clk that kept their state in all " << transCauses.randomFrames
+    << " random launch frames (report only)\n";
+  std::snprintf(line, sizeof line, "  %-8s %-26s %7s %7s  %s\n", "group", "unit", "held", "scan", "registers");
+  o << line;
+  for (const std::string &g : groups) {
+    if (g == "chip" || (g != "top" && g != groups.front()))
+      continue;
+    struct Row {
+      long held = 0, scan = 0;
+      std::vector<std::string> names;
+    };
+    std::map<std::string, Row> units;
+    for (size_t f = 0; f < d.flops.size(); f++) {
+      const Flop &fl = d.flops[f];
+      if (!fl.scan || fl.domain != 0 || groupOf(fl.cell) != g)
+        continue;
+      Row &row = units[unitNames[fl.cell]];
+      row.scan++;
+      if (transCauses.changing[f] & 1)
+        continue;
+      row.held++;
+      std::string name = d.nl.cells[fl.cell].name;
+      size_t slash = name.rfind('/');
+      std::string base = name.substr(slash == std::string::npos ? 0 : slash + 1);
+      size_t bracket = base.find('[');
+      if (bracket != std::string::npos)
+        base = base.substr(0, bracket);
+      if (row.names.size() < 4 && std::find(row.names.begin(), row.names.end(), base) == row.names.end())
+        row.names.push_back(base);
+    }
+    std::vector<std::pair<long, std::string>> order;
+    for (auto &u : units)
+      if (u.second.held)
+        order.push_back({-u.second.held, u.first});
+    std::sort(order.begin(), order.end());
+    int shown = 0;
+    for (auto &u : order) {
+      if (shown++ >= 20)
+        break;
+      const Row &row = units[u.second];
+      std::string names;
+      for (auto &n : row.names)
+        names += (names.empty() ? "" : " ") + n;
+      std::snprintf(line, sizeof line, "  %-8s %-26s %7ld %7ld  %s\n", g.c_str(), u.second.c_str(), row.held,
+                    row.scan, names.c_str());
+      o << line;
+    }
+  }
+  o << "\n";
 
   // TRANSITION BY DOMAIN
   o << "Transition coverage of the chip by pulsed domain, sets added in order\n";
