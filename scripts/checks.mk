@@ -36,7 +36,7 @@ CHECK_TARGETS = check-scan-flush check-scan-capture check-bist-sim check-reset-x
 	check-tap-set check-memtest-set check-atpg check-test-coverage check-patterns check-planted
 SELFTEST_TARGETS = $(addsuffix -selftest,$(CHECK_TARGETS))
 
-.PHONY: checks checks-selftest $(CHECK_TARGETS) $(SELFTEST_TARGETS)
+.PHONY: checks checks-selftest $(CHECK_TARGETS) $(SELFTEST_TARGETS) check-tap-sim check-tap-sim-selftest
 
 # Every check runs, and the target fails at the end if any of them failed.
 checks:
@@ -172,6 +172,13 @@ check-atpg: $(NETLISTS) $(ATPG_BIN) check-tap-set check-memtest-set
 	  --constraints constraints/pfd_top.atpg --threads $(ATPG_THREADS) --seed $(ATPG_SEED) --time-limit 3600 \
 	  --credit $(ATPG_DIR)/tap_credit.tsv --credit $(ATPG_DIR)/memtest_credit.tsv --out $(ATPG_DIR))
 
+# The TAP set in Icarus with the kit's cell models, which takes about 25 minutes, so it is a target of its
+# own beside make checks. The simulation covers the TAP and its status path from the MBIST registers.
+check-tap-sim: $(NETLISTS)
+	@mkdir -p $(CHECK_DIR)/tap_sim; $(call TEST_SET,tap_sim,timeout 3600 $(PYTHON_EXE) scripts/tap_patterns.py \
+	  --netlist $(TOP_NETLIST) --netlist $(PART_NETLIST) $(addprefix --macro-model ,$(MACRO_MODELS)) $(TAP_SCAN_LOAD) \
+	  --out $(CHECK_DIR)/tap_sim/tap.stil --simulate $(CHECK_DIR)/tap_sim)
+
 # The targets are read apart from the ATPG run, so that a missed target does not stop the pattern checks.
 check-test-coverage: check-atpg
 	@$(call TEST_SET,test_coverage,$(PYTHON_EXE) scripts/test_coverage.py --faults $(ATPG_DIR)/faults.tsv \
@@ -243,6 +250,15 @@ check-bist-sim-selftest: $(NETLISTS)
 	  $(addprefix --macro-model ,$(MACRO_MODELS)) --out $(SELFTEST_DIR)/bist_sim_read_mux
 	@test "$$(grep -c '^FAIL macro' $(SELFTEST_DIR)/bist_sim_read_mux.log)" = 1 || \
 	  { echo "FAIL bist-sim read-mux self-test: other macros failed too"; grep '^FAIL macro' $(SELFTEST_DIR)/bist_sim_read_mux.log; exit 1; }
+
+# tdo is driven inverted, so every strobe of the TAP set must mismatch.
+check-tap-sim-selftest: $(NETLISTS)
+	@mkdir -p $(SELFTEST_DIR)
+	$(PYTHON_EXE) scripts/bad_inputs.py inverted-output $(TOP_NETLIST) $(SELFTEST_DIR)/pfd_top.inverted_tdo.v --port tdo
+	$(EXPECT_FAIL) tap-sim '^FAIL tap simulation: .* [1-9][0-9]* mismatches' $(SELFTEST_DIR)/tap_sim.log \
+	  timeout 3600 $(PYTHON_EXE) scripts/tap_patterns.py --netlist $(SELFTEST_DIR)/pfd_top.inverted_tdo.v \
+	  --netlist $(PART_NETLIST) $(addprefix --macro-model ,$(MACRO_MODELS)) $(TAP_SCAN_LOAD) \
+	  --out $(SELFTEST_DIR)/tap_sim/tap.stil --simulate $(SELFTEST_DIR)/tap_sim
 
 check-reset-x-selftest: $(NETLISTS)
 	@mkdir -p $(SELFTEST_DIR)
