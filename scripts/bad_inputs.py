@@ -283,8 +283,9 @@ def inverted_output():
     if renamed == 0:
         sys.exit(f"bad input: no pin is connected to {ARGS.port} in {ARGS.source}")
     body = "\n  wire inverted_output_net;" + body
-    body = re.sub(r"^\s*endmodule", lambda end: f"  assign {ARGS.port} = ~inverted_output_net;\n" + end.group(0),
-                  body, count=1, flags=re.M)
+    # an inverter cell rather than an assign, which the netlist readers of the simulations do not take
+    body = re.sub(r"^\s*endmodule", lambda end: f"  INVx1_ASAP7_75t_R inverted_output_cell (.A(inverted_output_net), "
+                  f".Y({ARGS.port}));\n" + end.group(0), body, count=1, flags=re.M)
     with open(ARGS.output, "w") as handle:
         handle.write(text[:header.end()] + body)
     print(f"bad input: {ARGS.port} driven inverted, {renamed} pins moved to the true net, in {ARGS.output}")
