@@ -8,6 +8,7 @@
     "rtl/common/pfd_sram_256x128.sv",
     "rtl/common/pfd_sram_256x64.sv",
     "rtl/common/pfd_sync2.sv",
+    "rtl/common/pfd_control_point.sv",
     "rtl/part/pfd_blur.sv",
     "rtl/part/pfd_channel_state.sv",
     "rtl/part/pfd_gradient.sv",

@@ -175,7 +175,10 @@ Scan
 
 The synchronized resets are replaced by the raw pins in ``test_mode``, so
 the tester controls ``rst_n`` and ``ring_rst_n`` directly. The synchronizer
-flops and the TAP are not scanned. Hold ``trst_n`` low during scan test, so
+flops and the TAP are not scanned. In ``test_mode`` the ring hub's request
+and acknowledge and the BIST start are read from control-point registers in
+the chains instead of their synchronizers, and each such register inverts
+at every capture pulse of its clock. Hold ``trst_n`` low during scan test, so
 that the TAP keeps the start request at 0. In ``test_mode`` every SRAM
 wrapper returns a register of the macro's inputs instead of the macro's
 output, so capture observes the logic in front of each macro, the thumbnail

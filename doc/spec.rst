@@ -348,6 +348,15 @@ Chains are stitched by placement after global placement and reordered after
 detailed placement. A lockup latch (DLLx1) sits at each level crossing and
 at each change of clock branch (``clk`` to ``ring_clk`` in the top).
 
+Three synchronizer outputs have a control point (``pfd_control_point``):
+the ring hub's request into ``clk``, its acknowledge into ``ring_clk`` and
+the BIST controller's start. In ``test_mode`` the logic behind each of them
+reads a scan register instead of the synchronizer, and the register inverts
+its state at every capture pulse, so that launch on capture always launches
+a transition there. In functional mode the register holds and is not read.
+Without them the ring hub's request copy (53 registers) never changed in a
+capture, and the register access path behind it could not be tested.
+
 Floorplan
 ---------
 

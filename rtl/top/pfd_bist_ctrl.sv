@@ -2,6 +2,7 @@
 module pfd_bist_ctrl (
   input  logic        clk,
   input  logic        rst_n,            // synchronized clk reset
+  input  logic        test_mode,
   input  logic        start_request,    // MBIST_CTRL[0], tck domain
 
   output logic        bist_en,
@@ -28,6 +29,7 @@ module pfd_bist_ctrl (
 
   bist_state_t state;
   logic        start_seen;
+  logic        start_sync;
   logic        armed;
   logic [2:0]  wait_count;
   logic [3:0]  part_done_seen;
@@ -40,7 +42,14 @@ module pfd_bist_ctrl (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (start_request),
-    .q     (start_seen)
+    .q     (start_sync)
+  );
+
+  pfd_control_point u_start_control (
+    .clk       (clk),
+    .test_mode (test_mode),
+    .d         (start_sync),
+    .q         (start_seen)
   );
 
   assign all_done = (&part_done_seen) & (&top_done_seen);

@@ -3,6 +3,7 @@ module pfd_ring_hub (
   // RING SIDE
   input  logic        ring_clk,
   input  logic        ring_rst_n,      // synchronized ring reset
+  input  logic        test_mode,
   input  logic [15:0] ring_in_data,
   input  logic        ring_in_valid,
   output logic [15:0] ring_out_data,
@@ -51,6 +52,7 @@ module pfd_ring_hub (
   logic        access_open;
   logic        ring_req;
   logic        ring_ack;
+  logic        ring_ack_sync;
   logic        busy;
   logic [3:0]  reply_node;
   logic [3:0]  reply_tag;
@@ -163,7 +165,14 @@ module pfd_ring_hub (
     .clk   (ring_clk),
     .rst_n (ring_rst_n),
     .d     (ack),
-    .q     (ring_ack)
+    .q     (ring_ack_sync)
+  );
+
+  pfd_control_point u_ack_control (
+    .clk       (ring_clk),
+    .test_mode (test_mode),
+    .d         (ring_ack_sync),
+    .q         (ring_ack)
   );
 
   assign reply_start = reply_pending & buffer_empty & ~out_in_packet;
@@ -280,6 +289,7 @@ module pfd_ring_hub (
 
   clk_state_t  clk_state;
   logic        clk_req;
+  logic        clk_req_sync;
   logic        abandoned;
   logic [2:0]  fresh;            // cycles since reset in which a request counts as left over
 
@@ -287,7 +297,14 @@ module pfd_ring_hub (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (ring_req),
-    .q     (clk_req)
+    .q     (clk_req_sync)
+  );
+
+  pfd_control_point u_req_control (
+    .clk       (clk),
+    .test_mode (test_mode),
+    .d         (clk_req_sync),
+    .q         (clk_req)
   );
 
   // A request already high when the clk side leaves reset may have been

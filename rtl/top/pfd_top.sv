@@ -499,6 +499,7 @@ module pfd_top (
   pfd_ring_hub u_ring_hub (
     .ring_clk       (ring_clk),
     .ring_rst_n     (ring_side_rst_n),
+    .test_mode      (test_mode),
     .ring_in_data   (ring_in_data),
     .ring_in_valid  (ring_in_valid),
     .ring_out_data  (ring_out_data),
@@ -558,6 +559,7 @@ module pfd_top (
   pfd_bist_ctrl u_bist_ctrl (
     .clk           (clk),
     .rst_n         (clk_rst_n),
+    .test_mode     (test_mode),
     .start_request (mbist_start),
     .bist_en       (bist_en),
     .part_start    (part_start),
