@@ -80,7 +80,8 @@ struct Options {
     int seed = 1;
     double timeout = 3600;
     int pre_shifts = 4;
-    std::string window = "capture";     // capture or always
+    std::string window = "capture";     // capture, always or delay
+    std::string delay_clock = "clk";    // port whose rising edge refreshes delay sites
     int show = 20;
     bool stop_first = false;
     std::string record;                 // write every strobed value here
@@ -206,6 +207,12 @@ class Runner {
         model_->eval();
         pulse_load();
         if (options.window == "always" && options.fault != 0) open_window();
+        if (options.window == "delay") {
+            for (size_t k = 0; k < ports_.size(); k++)
+                if (options.delay_clock == ports_[k].name && ports_[k].input) delay_port_ = (int)k;
+            if (delay_port_ < 0) throw Failure{"delay clock " + options.delay_clock + " is no input of the netlist"};
+            track();
+        }
     }
 
     ~Runner() { model_->final(); }
@@ -280,7 +287,8 @@ class Runner {
         if (model_->patsim_window) track();
     }
 
-    // Transition fault sites record what their pin has seen since the window opened
+    // Transition fault sites record what their pin has seen since the window opened. A delay site takes its pin
+    // on the rising edge of patsim_track and passes it to its held value on the falling edge.
     void track() {
         model_->patsim_track = 1;
         model_->eval();
@@ -302,14 +310,20 @@ class Runner {
         model_->eval();
     }
 
-    // Parameter data of a Call, by signal
-    using Parameters = std::map<int, std::pair<std::string, size_t>>;
+    // Parameter data of a Call, by signal. A signal can take data from several groups of one Call (the
+    // changing inputs of a transition pattern are in "_pi" and in "_change_clk"), so every group keeps its own.
+    struct Parameter {
+        std::string group;
+        std::string data;
+        size_t used = 0;
+    };
+    using Parameters = std::map<int, std::vector<Parameter>>;
 
     Parameters parameters_of(const Statement& call) {
         Parameters parameters;
         for (auto& assignment : call.assignments) {
             if (assignment.signals.size() == 1) {
-                parameters[assignment.signals[0]] = {assignment.data, 0};
+                parameters[assignment.signals[0]].push_back({assignment.name, assignment.data, 0});
             } else {
                 // Group data is split into one string per signal, a character each per use
                 size_t width = assignment.signals.size();
@@ -319,7 +333,7 @@ class Runner {
                 for (size_t k = 0; k < width; k++) {
                     std::string data;
                     for (size_t r = k; r < assignment.data.size(); r += width) data += assignment.data[r];
-                    parameters[assignment.signals[k]] = {data, 0};
+                    parameters[assignment.signals[k]].push_back({assignment.name, data, 0});
                 }
             }
         }
@@ -419,12 +433,31 @@ class Runner {
         return false;
     }
 
-    char take(Parameters* parameters, int signal, const Statement& statement) {
-        if (!parameters) throw Failure{stil_.path + ":" + std::to_string(statement.line) + ": '#' outside a procedure"};
+    // With data from one group only, that group serves every reference to the signal
+    char take(Parameters* parameters, int signal, const std::string& group, const Statement& statement) {
+        std::string where = stil_.path + ":" + std::to_string(statement.line) + ": ";
+        if (!parameters) throw Failure{where + "'#' outside a procedure"};
         auto found = parameters->find(signal);
-        if (found == parameters->end() || found->second.second >= found->second.first.size())
-            throw Failure{stil_.path + ":" + std::to_string(statement.line) + ": no data left for " + stil_.signals[signal].name};
-        return found->second.first[found->second.second++];
+        Parameter* parameter = nullptr;
+        if (found != parameters->end()) {
+            if (found->second.size() == 1) parameter = &found->second[0];
+            for (auto& candidate : found->second)
+                if (candidate.group == group) parameter = &candidate;
+        }
+        if (!parameter || parameter->used >= parameter->data.size())
+            throw Failure{where + "no data left for " + stil_.signals[signal].name + " in " + group};
+        return parameter->data[parameter->used++];
+    }
+
+    static const std::string& data_of(const Parameters::const_iterator& found) { return found->second.front().data; }
+
+    void set_data(Parameters& parameters, int signal, const std::string& data) {
+        auto& list = parameters[signal];
+        if (list.empty()) list.push_back({stil_.signals[signal].name, data, 0});
+        for (auto& parameter : list) {
+            parameter.data = data;
+            parameter.used = 0;
+        }
     }
 
     // One vector: update the waveform characters, then play the events of the current table in time order
@@ -437,14 +470,14 @@ class Runner {
             size_t width = assignment.signals.size();
             if (data == "#" || data == "%") {
                 for (int signal : assignment.signals) {
-                    wfc_[signal] = take(parameters, signal, statement);
+                    wfc_[signal] = take(parameters, signal, assignment.name, statement);
                     from_data_[signal] = 1;
                 }
             } else if (data.size() == width) {
                 for (size_t k = 0; k < width; k++) {
                     int signal = assignment.signals[k];
                     bool parameter = data[k] == '#' || data[k] == '%';
-                    wfc_[signal] = parameter ? take(parameters, signal, statement) : data[k];
+                    wfc_[signal] = parameter ? take(parameters, signal, assignment.name, statement) : data[k];
                     from_data_[signal] = parameter || !parameters;
                 }
             } else {
@@ -509,6 +542,15 @@ class Runner {
                 if (event.code == 'X' && !from_data_[event.signal]) continue;
                 strobe(stil_.signals[event.signal].name, name, event.code, read_bit(ports_[port_of_[event.signal]]));
             }
+            // Delay sites sample their pins before a rising delay clock and hold them after its edge
+            bool delay_edge = false;
+            for (size_t e = k; e < end && delay_port_ >= 0; e++)
+                delay_edge |= events[e].code == 'U' && port_of_[events[e].signal] == delay_port_ &&
+                              !read_bit(ports_[delay_port_]);
+            if (delay_edge) {
+                model_->patsim_track = 1;
+                model_->eval();
+            }
             bool driven = false;
             for (size_t e = k; e < end; e++) {
                 const Timed& event = events[e];
@@ -522,6 +564,10 @@ class Runner {
             if (driven) {
                 model_->eval();
                 if (model_->patsim_window) track();
+            }
+            if (delay_edge) {
+                model_->patsim_track = 0;
+                model_->eval();
             }
             k = end;
         }
@@ -563,8 +609,8 @@ class Runner {
             const ScanChain& chain = stil_.chains[c];
             auto in = parameters.find(chain_in_[c]);
             auto out = parameters.find(chain_out_[c]);
-            if (in != parameters.end()) loads[c] = pad(in->second.first, chain.length, '0', true, call);
-            if (out != parameters.end()) unloads[c] = pad(out->second.first, chain.length, 'X', false, call);
+            if (in != parameters.end()) loads[c] = pad(data_of(in), chain.length, '0', true, call);
+            if (out != parameters.end()) unloads[c] = pad(data_of(out), chain.length, 'X', false, call);
         }
         pattern_for_strobe_ = unload_pattern;
         for (auto& statement : body) {
@@ -601,8 +647,8 @@ class Runner {
                 const ScanChain& chain = stil_.chains[c];
                 char in = load && !loads[c].empty() ? loads[c][cycle] : '0';
                 char out = compare && !unloads[c].empty() ? unloads[c][cycle] : 'X';
-                step[chain_in_[c]] = {std::string(1, in), 0};
-                step[chain_out_[c]] = {std::string(1, out), 0};
+                set_data(step, chain_in_[c], std::string(1, in));
+                set_data(step, chain_out_[c], std::string(1, out));
                 int position = chain.length - 1 - cycle;
                 names[chain_out_[c]] = position >= 0 && compare && !unloads[c].empty() ? chain.cells[position].name : "-";
             }
@@ -635,8 +681,8 @@ class Runner {
         for (int cycle = 0; cycle < std::min(options_.pre_shifts, max_length_); cycle++) {
             Parameters step = parameters;
             for (size_t c = 0; c < stil_.chains.size(); c++) {
-                step[chain_in_[c]] = {"0", 0};
-                step[chain_out_[c]] = {"X", 0};
+                set_data(step, chain_in_[c], "0");
+                set_data(step, chain_out_[c], "X");
             }
             for (auto& statement : shift.body) vector(statement, &step, true, &names);
         }
@@ -663,6 +709,7 @@ class Runner {
     std::unique_ptr<VerilatedContext> context_;
     std::unique_ptr<Vchip> model_;
     std::vector<PortBit> ports_;
+    int delay_port_ = -1;
     std::vector<int> port_of_;
     std::vector<char> wfc_, from_data_, assigned_;
     const Table* table_ = nullptr;
@@ -679,7 +726,7 @@ class Runner {
 static void usage() {
     std::cerr << "usage: bench --cells sequential.tsv --stil FILE [--stil FILE ...] [--masks masks.tsv ...]\n"
                  "             [--unmasked-cause TEXT] [--direct | --serial N | --sequence] [--patterns 0,5,9] [--fault K] [--seed S]\n"
-                 "             [--window capture|always] [--timeout SECONDS] [--show N] [--stop-first]\n"
+                 "             [--window capture|always|delay] [--delay-clock PORT] [--timeout SECONDS] [--show N] [--stop-first]\n"
                  "       bench --cells sequential.tsv --jobs FILE [--masks masks.tsv] [--timeout SECONDS]\n";
 }
 
@@ -806,6 +853,7 @@ int main(int argc, char** argv) {
             else if (arg == "--fault") options.fault = std::stoi(value());
             else if (arg == "--seed") options.seed = std::stoi(value());
             else if (arg == "--window") options.window = value();
+            else if (arg == "--delay-clock") options.delay_clock = value();
             else if (arg == "--timeout") options.timeout = std::stod(value());
             else if (arg == "--show") options.show = std::stoi(value());
             else if (arg == "--stop-first") options.stop_first = true;
@@ -820,7 +868,8 @@ int main(int argc, char** argv) {
             usage();
             throw Failure{"--cells and --stil or --jobs are required"};
         }
-        if (options.window != "capture" && options.window != "always") throw Failure{"--window is capture or always"};
+        if (options.window != "capture" && options.window != "always" && options.window != "delay")
+            throw Failure{"--window is capture, always or delay"};
         auto ids = read_sequential(options.sequential);
         if (!options.record.empty() && !(record_file = std::fopen(options.record.c_str(), "w")))
             throw Failure{options.record + " cannot be written"};

@@ -413,6 +413,7 @@ class Parser {
             Token token = lexer_.next();
             if (token.text == "}" && token.kind == Token::PUNCT) break;
             Assignment assignment;
+            assignment.name = token.text;
             assignment.signals = signal_reference(token);
             lexer_.expect("=");
             assignment.data = expand_data(lexer_.raw_until_semicolon(), stil_->path + ":" + std::to_string(lexer_.line()));

@@ -40,6 +40,7 @@ struct Table {
 };
 
 struct Assignment {
+    std::string name;              // signal or group as written
     std::vector<int> signals;
     std::string data;
 };

@@ -162,6 +162,7 @@ struct Constraints {
   std::map<std::string, int> load;      // port default during load and unload
   int loadOthers = 0;
   std::map<std::string, int> state;     // register state held
+  std::map<std::string, int> change;    // port free after the launch pulse, bit per domain
 };
 
 struct Design {
@@ -187,12 +188,16 @@ struct Design {
   Constraints constraints;
   std::vector<int> piHold;   // per input port: -1 free, 0/1 held, 2 X (clock and scan_in)
   std::vector<int> piLoad;   // per input port value during load
+  std::vector<uint8_t> piChange; // per input port: bit per domain whose launch pulse it may follow
   int bistFlop = -1;         // flop whose D must be 0 in capture
   int maxChain = 0;
   void build(const Library &library);
   void traceChains(const std::string &topChains, const std::string &partChains);
   void readConstraints(const std::string &path);
   void simulateLoad(std::string &report);
+  bool changes(int port, int domain) const { return domain >= 0 && (piChange[port] >> domain & 1); }
+  bool anyChange(int domain) const;
+  bool reachesAsyncPin(int net) const;
 };
 
 // FAULTS
@@ -224,6 +229,7 @@ struct Block {
   int count = 0;                           // patterns used
   std::vector<u64> stateOne, stateZero;    // per flop, load state
   std::vector<u64> piOne, piZero;          // per input port
+  std::vector<u64> pi2One, pi2Zero;        // per input port after the launch pulse, empty when held
   Frame f1, f2;
   std::vector<u64> state2One, state2Zero;  // per flop after the launch pulse
   std::vector<u64> nextOne, nextZero;      // per flop after the last pulse
@@ -259,6 +265,8 @@ u64 simulateFault(const Design &design, const Block &block, int domain, bool tra
 struct Cube {
   std::vector<int8_t> state; // per flop -1 free
   std::vector<int8_t> pi;    // per input port
+  std::vector<int8_t> pi2;   // per input port after the launch pulse
+  void clear(size_t flops, size_t ports);
 };
 
 enum class SatResult { Test, Untestable, Abort, Conflict };

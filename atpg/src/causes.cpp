@@ -69,6 +69,8 @@ Causes findCauses(const Design &d, bool transition) {
   for (const Flop &f : d.flops)
     if (f.qn >= 0 && f.domain >= 0 && f.domain < 2)
       c.launch[f.qn] |= (uint8_t)(1 << f.domain);
+  for (int i : d.pis)
+    c.launch[d.nl.ports[i].net] |= d.piChange[i];
   for (const Gate &g : d.gates) {
     uint8_t m = 0;
     for (int n : g.in)
@@ -81,7 +83,7 @@ Causes findCauses(const Design &d, bool transition) {
 
 // Candidates for a proof of untestability: a net that the constraints hold at the stuck value, no path
 // to an observation point past the held values, or, for a transition, no cell of the pulsed domain
-// feeding the net, because the inputs stay constant over both frames.
+// feeding the net and no input that may change between the pulses.
 bool Causes::untestable(const Design &d, int fault, bool transition, int domain) const {
   int pin = fault / 2, value = fault & 1;
   const Pin &p = d.nl.pins[pin];

@@ -534,6 +534,7 @@ void Design::readConstraints(const std::string &path) {
   std::map<std::string, int> portByName;
   for (int i = 0; i < (int)nl.ports.size(); i++)
     portByName[nl.ports[i].name] = i;
+  std::map<std::string, std::string> changeLine;
   while (std::getline(in, line)) {
     number++;
     std::string where = path + ":" + std::to_string(number);
@@ -546,10 +547,26 @@ void Design::readConstraints(const std::string &path) {
     std::stringstream ss(body);
     std::string keyword, object, value, extra;
     ss >> keyword >> object >> value;
-    if (value != "0" && value != "1")
-      fail(where + ": value must be 0 or 1");
     if (ss >> extra)
       fail(where + ": unparsed text '" + extra + "'");
+    if (keyword == "change") {
+      if (value != "clk" && value != "ring_clk")
+        fail(where + ": a changing port names the clock of its transition sets, clk or ring_clk");
+      int found = 0;
+      for (int i : pis) {
+        const std::string &n = nl.ports[i].name;
+        if (n != object && n.rfind(object + "[", 0) != 0)
+          continue;
+        constraints.change[n] |= value == "clk" ? 1 : 2;
+        changeLine[n] = where;
+        found++;
+      }
+      if (!found)
+        fail(where + ": no input port or bus " + object);
+      continue;
+    }
+    if (value != "0" && value != "1")
+      fail(where + ": value must be 0 or 1");
     int v = value[0] - '0';
     if (keyword == "hold" || keyword == "load") {
       if (object == "*" && keyword == "load") {
@@ -600,6 +617,55 @@ void Design::readConstraints(const std::string &path) {
     else
       piLoad[i] = constraints.loadOthers;
   }
+
+  // CHANGING PORTS
+  // Only data inputs may change between the pulses. A port that reaches an asynchronous pin is a reset
+  // whatever its name, and would clear registers between the launch and the capture edge.
+  piChange.assign(nl.ports.size(), 0);
+  for (auto &entry : constraints.change) {
+    int i = portByName[entry.first];
+    const std::string &n = entry.first, &where = changeLine[n];
+    bool clock = i == clockPort[0] || i == clockPort[1] || i == clockPort[2];
+    if (clock)
+      fail(where + ": " + n + " is a clock and cannot change between the pulses");
+    if (piHold[i] == 2)
+      fail(where + ": " + n + " is a scan input and cannot change between the pulses");
+    if (n == "test_mode" || n == "scan_en" || n == "trst_n")
+      fail(where + ": " + n + " sets the test mode and cannot change between the pulses");
+    if (n.find("rst_n") != std::string::npos || reachesAsyncPin(nl.ports[i].net))
+      fail(where + ": " + n + " is a reset and cannot change between the pulses");
+    if (constraints.hold.count(n))
+      fail(where + ": " + n + " is held by a hold line and cannot change between the pulses");
+    piChange[i] = (uint8_t)entry.second;
+  }
+}
+
+bool Design::reachesAsyncPin(int net) const {
+  std::vector<uint8_t> seen(nl.netNames.size(), 0);
+  std::vector<int> stack = {net};
+  seen[net] = 1;
+  while (!stack.empty()) {
+    int n = stack.back();
+    stack.pop_back();
+    for (const Obs &o : obs[n])
+      if (o.kind == ObsKind::AsyncSet || o.kind == ObsKind::AsyncReset)
+        return true;
+    for (auto &fo : fanout[n]) {
+      int out = gates[fo.first].out;
+      if (!seen[out]) {
+        seen[out] = 1;
+        stack.push_back(out);
+      }
+    }
+  }
+  return false;
+}
+
+bool Design::anyChange(int domain) const {
+  for (int i : pis)
+    if (changes(i, domain))
+      return true;
+  return false;
 }
 
 // LOAD SIMULATION

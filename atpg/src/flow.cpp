@@ -60,6 +60,11 @@ Block Flow::pack(const PatternSet &set, size_t first, size_t count) const {
   b.stateZero.assign(d.flops.size(), 0);
   b.piOne.assign(d.nl.ports.size(), 0);
   b.piZero.assign(d.nl.ports.size(), 0);
+  bool second = set.transition && d.anyChange(set.domain);
+  if (second) {
+    b.pi2One.assign(d.nl.ports.size(), 0);
+    b.pi2Zero.assign(d.nl.ports.size(), 0);
+  }
   for (size_t f = 0; f < d.flops.size(); f++)
     if (!d.flops[f].scan) {
       if (d.flops[f].loadState == 1)
@@ -76,12 +81,15 @@ Block Flow::pack(const PatternSet &set, size_t first, size_t count) const {
       if (d.piHold[i] == 2)
         continue;
       (p.pi[i] ? b.piOne[i] : b.piZero[i]) |= bit;
+      if (second)
+        ((d.changes(i, set.domain) ? p.pi2[i] : p.pi[i]) ? b.pi2One[i] : b.pi2Zero[i]) |= bit;
     }
   }
   return b;
 }
 
-static Pattern fill(const Design &d, const Cube &cube, std::mt19937_64 &rng) {
+// domain is that of a transition set whose changing ports take a second value, or -1
+static Pattern fill(const Design &d, const Cube &cube, std::mt19937_64 &rng, int domain) {
   Pattern p;
   p.state.assign(d.flops.size(), 0);
   p.pi.assign(d.nl.ports.size(), 0);
@@ -104,6 +112,17 @@ static Pattern fill(const Design &d, const Cube &cube, std::mt19937_64 &rng) {
     else
       p.pi[i] = rng() & 1;
   }
+  if (domain < 0)
+    return p;
+  p.pi2 = p.pi;
+  for (int i : d.pis) {
+    if (!d.changes(i, domain))
+      continue;
+    if (cube.pi2[i] >= 0)
+      p.pi2[i] = (uint8_t)cube.pi2[i];
+    else
+      p.pi2[i] = rng() & 1;
+  }
   return p;
 }
 
@@ -125,6 +144,7 @@ void Flow::atpg(PatternSet &set, Model &model) {
     return;
   }
 
+  bool second = transition && d.anyChange(domain);
   std::vector<int> targets;
   for (int r : model.fs->reps) {
     if (model.cls[r] != UD)
@@ -187,6 +207,16 @@ void Flow::atpg(PatternSet &set, Model &model) {
       b.piOne[i] = w;
       b.piZero[i] = ~w;
     }
+    if (second) {
+      b.pi2One = b.piOne;
+      b.pi2Zero = b.piZero;
+      for (int i : d.pis)
+        if (d.changes(i, domain)) {
+          u64 w = rng();
+          b.pi2One[i] = w;
+          b.pi2Zero[i] = ~w;
+        }
+    }
     sim.run(b, domain, transition);
     blocks++;
     std::vector<int> firstBit;
@@ -208,6 +238,11 @@ void Flow::atpg(PatternSet &set, Model &model) {
           p.state[f] = (b.stateOne[f] >> k) & 1;
         for (int i : d.pis)
           p.pi[i] = (b.piOne[i] >> k) & 1;
+        if (second) {
+          p.pi2.assign(d.nl.ports.size(), 0);
+          for (int i : d.pis)
+            p.pi2[i] = (b.pi2One[i] >> k) & 1;
+        }
         set.patterns.push_back(p);
       }
     std::vector<int> rest;
@@ -278,8 +313,7 @@ void Flow::atpg(PatternSet &set, Model &model) {
       provers.push_back(makeSatEngine(d));
     parallel(opt.threads, (int)candidates.size(), [&](int t, int from, int to) {
       Cube cube;
-      cube.state.assign(d.flops.size(), -1);
-      cube.pi.assign(d.nl.ports.size(), -1);
+      cube.clear(d.flops.size(), d.nl.ports.size());
       for (int i = from; i < to; i++) {
         int f = candidates[i];
         SatResult r = satGenerate(*provers[t], f / 2, f & 1, domain, transition, false, cube, false, opt.conflicts);
@@ -328,14 +362,12 @@ void Flow::atpg(PatternSet &set, Model &model) {
       double satStart = wallSeconds();
       parallel(opt.threads, (int)batch.size(), [&](int t, int from, int to) {
         Cube cube;
-        cube.state.assign(d.flops.size(), -1);
-        cube.pi.assign(d.nl.ports.size(), -1);
+        cube.clear(d.flops.size(), d.nl.ports.size());
         int merged = 0;
         auto close = [&]() {
           if (merged)
             cubes[t].push_back(cube);
-          std::fill(cube.state.begin(), cube.state.end(), -1);
-          std::fill(cube.pi.begin(), cube.pi.end(), -1);
+          cube.clear(d.flops.size(), d.nl.ports.size());
           merged = 0;
         };
         for (int i = from; i < to; i++) {
@@ -352,8 +384,7 @@ void Flow::atpg(PatternSet &set, Model &model) {
           }
           if (r == SatResult::Conflict) {
             Cube trial;
-            trial.state.assign(d.flops.size(), -1);
-            trial.pi.assign(d.nl.ports.size(), -1);
+            trial.clear(d.flops.size(), d.nl.ports.size());
             r = satGenerate(*engines[t], f / 2, f & 1, domain, transition, false, trial, false, opt.conflicts,
                             threeValued);
             if (r == SatResult::Test) {
@@ -379,10 +410,12 @@ void Flow::atpg(PatternSet &set, Model &model) {
       satSeconds += wallSeconds() - satStart;
       double simStart = wallSeconds();
       PatternSet fresh;
+      fresh.domain = domain;
+      fresh.transition = transition;
       std::mt19937_64 fillRng(opt.seed * 7919 + (uint64_t)setIndex * 104729 + (uint64_t)round * 15485863);
       for (auto &cubeList : cubes)
         for (auto &c : cubeList)
-          fresh.patterns.push_back(fill(d, c, fillRng));
+          fresh.patterns.push_back(fill(d, c, fillRng, second ? domain : -1));
       round++;
       std::vector<int> live;
       for (int f : targets)
@@ -556,8 +589,7 @@ void Flow::proofs() {
     verdict.assign(list.size(), 0);
     parallel(opt.threads, (int)list.size(), [&](int t, int from, int to) {
       Cube cube;
-      cube.state.assign(d.flops.size(), -1);
-      cube.pi.assign(d.nl.ports.size(), -1);
+      cube.clear(d.flops.size(), d.nl.ports.size());
       for (int i = from; i < to; i++) {
         int f = list[i];
         SatResult r = satGenerate(*engines[t], f / 2, f & 1, 0, false, true, cube, false, opt.conflicts * 5);
@@ -693,6 +725,14 @@ void Flow::run() {
   d.readConstraints(opt.constraints);
   for (auto &s : d.constraints.hold)
     log.push_back("hold " + s.first + " = " + std::to_string(s.second));
+  for (int dom = 0; dom < 2; dom++) {
+    int count = 0;
+    for (int i : d.pis)
+      count += d.changes(i, dom);
+    if (count)
+      log.push_back(std::string("change between launch and capture on ") + (dom ? "ring_clk" : "clk") + ": " +
+                    std::to_string(count) + " input ports");
+  }
   std::string loadReport;
   d.simulateLoad(loadReport);
   log.push_back(loadReport);
@@ -785,15 +825,14 @@ void Flow::run() {
         continue;
       SatEngine *engine = makeSatEngine(d);
       Cube cube;
-      cube.state.assign(d.flops.size(), -1);
-      cube.pi.assign(d.nl.ports.size(), -1);
+      cube.clear(d.flops.size(), d.nl.ports.size());
       SatResult r = satGenerate(*engine, (int)p, value, domain, transition, false, cube, false, opt.conflicts,
                                 getenv("ATPG_THREE") != nullptr);
       std::printf("debug %s %s: SAT result %d\n", name.c_str(), model.c_str(), (int)r);
       PatternSet one;
       one.domain = domain;
       one.transition = transition;
-      one.patterns.push_back(fill(d, cube, rng));
+      one.patterns.push_back(fill(d, cube, rng, transition && d.anyChange(domain) ? domain : -1));
       Block b = pack(one, 0, 1);
       Simulator(d).run(b, domain, transition);
       FaultSimScratch scratch;

@@ -8,6 +8,7 @@
 struct Pattern {
   std::vector<uint8_t> state; // per flop, scan flops only
   std::vector<uint8_t> pi;    // per port, inputs only
+  std::vector<uint8_t> pi2;   // per port after the launch pulse, transition sets only
 };
 
 struct PatternSet {

@@ -669,7 +669,10 @@ namespace {
 
 struct StilPorts {
   std::vector<int> inputs, outputs, pi, po, scanIn, scanOut, clocks;
+  std::vector<int> change[2], held[2]; // _pi split for each domain with changing ports
 };
+
+const char *domainSuffix[2] = {"clk", "ring"};
 
 StilPorts stilPorts(const Design &d) {
   StilPorts s;
@@ -692,7 +695,18 @@ StilPorts stilPorts(const Design &d) {
         s.po.push_back(i);
     }
   }
+  for (int dom = 0; dom < 2; dom++)
+    if (d.anyChange(dom))
+      for (int i : s.pi)
+        (d.changes(i, dom) ? s.change[dom] : s.held[dom]).push_back(i);
   return s;
+}
+
+void groupLine(std::ostream &o, const Design &d, const std::string &name, const std::vector<int> &ports) {
+  o << ";\n  \"" << name << "\" = '";
+  for (size_t k = 0; k < ports.size(); k++)
+    o << (k ? " + " : "") << "\"" << d.nl.ports[ports[k]].name << "\"";
+  o << "'";
 }
 
 void header(std::ostream &o, const Design &d, const StilPorts &sp, const std::string &title,
@@ -706,7 +720,13 @@ void header(std::ostream &o, const Design &d, const StilPorts &sp, const std::st
   o << "';\n  \"_po\" = '";
   for (size_t k = 0; k < sp.po.size(); k++)
     o << (k ? " + " : "") << "\"" << d.nl.ports[sp.po[k]].name << "\"";
-  o << "';\n}\n\nScanStructures {\n";
+  o << "'";
+  for (int dom = 0; dom < 2; dom++)
+    if (!sp.change[dom].empty()) {
+      groupLine(o, d, std::string("_change_") + domainSuffix[dom], sp.change[dom]);
+      groupLine(o, d, std::string("_held_") + domainSuffix[dom], sp.held[dom]);
+    }
+  o << ";\n}\n\nScanStructures {\n";
   for (size_t c = 0; c < d.chains.size(); c++) {
     const Chain &ch = d.chains[c];
     o << "  ScanChain \"c" << c << "\" { ScanLength " << ch.flops.size() << "; ScanIn \"" << ch.scanIn
@@ -718,14 +738,29 @@ void header(std::ostream &o, const Design &d, const StilPorts &sp, const std::st
   o << "}\n\nTiming {\n";
   struct Table {
     const char *name, *period, *clock, *pulse, *strobe;
+    int domain;         // domain whose changing ports move in this table, or -1
+    const char *change; // time of that move
   };
-  std::vector<Table> tables = {{"shift", "5ns", "*", "'0ns' D; '2.5ns' U; '5ns' D;", "2ns"},
-                               {"settle", "5ns", "", "", "4.5ns"},
-                               {"launch_clk", "941ps", "clk", "'0ps' D; '235ps' U; '706ps' D;", ""},
-                               {"launch_ring", "4ns", "ring_clk", "'0ns' D; '1ns' U; '3ns' D;", ""}};
+  // The capture budgets count from the mean clock arrival at the port registers, which the finals put
+  // 283 to 457 ps after the clk pin (FF to SS) and 131 to 212 ps after the ring_clk pin. The changing
+  // ports therefore move 560 ps after the clk launch edge at the pin, late enough for the slowest corner
+  // and early enough for pix* (470 ps) and evt_ready (380 ps) at the fastest, and 1 ns after that of
+  // ring_clk (2 ns budget).
+  std::vector<Table> tables = {{"shift", "5ns", "*", "'0ns' D; '2.5ns' U; '5ns' D;", "2ns", -1, ""},
+                               {"settle", "5ns", "", "", "4.5ns", -1, ""},
+                               {"launch_clk", "941ps", "clk", "'0ps' D; '235ps' U; '706ps' D;", "", -1, ""},
+                               {"launch_ring", "4ns", "ring_clk", "'0ns' D; '1ns' U; '3ns' D;", "", -1, ""},
+                               {"launch_clk_change", "941ps", "clk", "'0ps' D; '235ps' U; '706ps' D;", "", 0, "795ps"},
+                               {"launch_ring_change", "4ns", "ring_clk", "'0ns' D; '1ns' U; '3ns' D;", "", 1, "2ns"}};
   for (const Table &t : tables) {
+    if (t.domain >= 0 && sp.change[t.domain].empty())
+      continue;
     o << "  WaveformTable \"" << t.name << "\" {\n    Period '" << t.period << "';\n    Waveforms {\n";
-    o << "      \"_pi\" { 01 { '0ns' D/U; } }\n";
+    if (t.domain >= 0)
+      o << "      \"_held_" << domainSuffix[t.domain] << "\" { 01 { '0ns' D/U; } }\n      \"_change_"
+        << domainSuffix[t.domain] << "\" { 01 { '" << t.change << "' D/U; } }\n";
+    else
+      o << "      \"_pi\" { 01 { '0ns' D/U; } }\n";
     for (int i : sp.scanIn)
       o << "      \"" << d.nl.ports[i].name << "\" { 01 { '0ns' D/U; } }\n";
     for (int i : sp.clocks) {
@@ -788,9 +823,14 @@ void procedures(std::ostream &o, const Design &d, const StilPorts &sp) {
     o << "  \"capture_" << clock << "\" {\n    W \"settle\";\n    V { \"_pi\"=#;" << (sp.po.empty() ? "" : " \"_po\"=#;")
       << " }\n    W \"launch_" << (dom ? "ring" : "clk") << "\";\n    V { \"" << clock << "\"=P;" << tail
       << " }\n    W \"settle\";\n    V { \"scan_en\"=1; }\n  }\n";
-    o << "  \"launch_capture_" << clock << "\" {\n    W \"settle\";\n    V { \"_pi\"=#;" << tail << " }\n    W \"launch_"
-      << (dom ? "ring" : "clk") << "\";\n    V { \"" << clock << "\"=P; }\n    V { \"" << clock
-      << "\"=P; }\n    W \"settle\";\n    V { \"scan_en\"=1; }\n  }\n";
+    std::string launch = std::string("launch_") + domainSuffix[dom];
+    o << "  \"launch_capture_" << clock << "\" {\n    W \"settle\";\n    V { \"_pi\"=#;" << tail << " }\n";
+    if (sp.change[dom].empty())
+      o << "    W \"" << launch << "\";\n    V { \"" << clock << "\"=P; }\n";
+    else
+      o << "    W \"" << launch << "_change\";\n    V { \"" << clock << "\"=P; \"_change_" << domainSuffix[dom]
+        << "\"=#; }\n    W \"" << launch << "\";\n";
+    o << "    V { \"" << clock << "\"=P; }\n    W \"settle\";\n    V { \"scan_en\"=1; }\n  }\n";
   }
   o << "}\n\n";
 }
@@ -840,6 +880,12 @@ void Flow::writeStil(const PatternSet &set) {
       for (int i : d.pis)
         pis[i] = p.pi[i];
       o << "    Call \"" << proc << "\" { \"_pi\"=" << piString(d, sp, pis) << ";";
+      if (set.transition && !sp.change[set.domain].empty()) {
+        o << " \"_change_" << domainSuffix[set.domain] << "\"=";
+        for (int i : sp.change[set.domain])
+          o << (p.pi2[i] ? '1' : '0');
+        o << ";";
+      }
       if (!set.transition && !sp.po.empty()) {
         o << " \"_po\"=";
         for (size_t q = 0; q < sp.po.size(); q++) {

@@ -10,8 +10,8 @@ struct SatEngine {
   int vars = 0;
   int truth = 0;
   uint32_t epoch = 0;
-  std::vector<uint32_t> goodStamp[2], coneStamp, faultStamp, piStamp, stateStamp;
-  std::vector<int> goodLit[2], faultLit, piLit, stateLit;
+  std::vector<uint32_t> goodStamp[2], coneStamp, faultStamp, piStamp, pi2Stamp, stateStamp;
+  std::vector<int> goodLit[2], faultLit, piLit, pi2Lit, stateLit;
   std::vector<int> coneNets;
   int domain = 0;
   bool transition = false, freeMode = false;
@@ -28,6 +28,8 @@ struct SatEngine {
     faultLit.assign(n, 0);
     piStamp.assign(d.nl.ports.size(), 0);
     piLit.assign(d.nl.ports.size(), 0);
+    pi2Stamp.assign(d.nl.ports.size(), 0);
+    pi2Lit.assign(d.nl.ports.size(), 0);
     stateStamp.assign(d.flops.size(), 0);
     stateLit.assign(d.flops.size(), 0);
   }
@@ -119,7 +121,15 @@ struct SatEngine {
     }
   }
 
-  int pi(int port) {
+  // a changing port takes its own value in the capture frame of a transition test
+  int pi(int port, int frame = 0) {
+    if (frame == 1 && transition && d.changes(port, domain)) {
+      if (pi2Stamp[port] != epoch) {
+        pi2Stamp[port] = epoch;
+        pi2Lit[port] = fresh();
+      }
+      return pi2Lit[port];
+    }
     if (piStamp[port] == epoch)
       return piLit[port];
     int hold = d.piHold[port];
@@ -190,7 +200,7 @@ struct SatEngine {
     if (d.nl.netConst[net] >= 0)
       lit = d.nl.netConst[net] ? truth : -truth;
     else if (d.nl.portOfNet[net] >= 0)
-      lit = pi(d.nl.portOfNet[net]);
+      lit = pi(d.nl.portOfNet[net], frame);
     else if (d.netGate[net] >= 0) {
       const Gate &g = d.gates[d.netGate[net]];
       std::vector<int> in;
@@ -309,10 +319,10 @@ struct SatEngine {
       return exprRails(*g.expr, g.expr->root, in);
     }
   }
-  Rail piRail(int port) {
+  Rail piRail(int port, int frame) {
     if (d.piHold[port] == 2 && port != d.clockPort[0] && port != d.clockPort[1] && port != d.clockPort[2])
       return unknown(); // scan_in outside the shift
-    int lit = pi(port);
+    int lit = pi(port, frame);
     return binary(lit);
   }
   Rail asyncRails(Rail q, Rail set, Rail reset) {
@@ -358,7 +368,7 @@ struct SatEngine {
     if (d.nl.netConst[net] >= 0)
       r = constant(d.nl.netConst[net]);
     else if (d.nl.portOfNet[net] >= 0)
-      r = piRail(d.nl.portOfNet[net]);
+      r = piRail(d.nl.portOfNet[net], frame);
     else if (d.netGate[net] >= 0) {
       const Gate &g = d.gates[d.netGate[net]];
       std::vector<Rail> in;
@@ -444,6 +454,12 @@ struct SatEngine {
 
 SatEngine *makeSatEngine(const Design &design) { return new SatEngine(design); }
 void freeSat(SatEngine *engine) { delete engine; }
+
+void Cube::clear(size_t flops, size_t ports) {
+  state.assign(flops, -1);
+  pi.assign(ports, -1);
+  pi2.assign(ports, -1);
+}
 
 SatResult satGenerate(SatEngine &e, int pin, int value, int domain, bool transition, bool freeMode, Cube &cube,
                       bool useCube, long conflicts, bool threeValued) {
@@ -685,6 +701,9 @@ SatResult satGenerate(SatEngine &e, int pin, int value, int domain, bool transit
         if (l != e.truth && l != -e.truth)
           e.solver->assume(cube.pi[i] ? l : -l);
       }
+    for (size_t i = 0; i < cube.pi2.size(); i++)
+      if (cube.pi2[i] >= 0 && e.pi2Stamp[i] == e.epoch)
+        e.solver->assume(cube.pi2[i] ? e.pi2Lit[i] : -e.pi2Lit[i]);
     for (size_t f = 0; f < cube.state.size(); f++)
       if (cube.state[f] >= 0 && e.stateStamp[f] == e.epoch) {
         int l = e.stateLit[f];
@@ -722,6 +741,9 @@ SatResult satGenerate(SatEngine &e, int pin, int value, int domain, bool transit
           continue;
         cube.pi[i] = e.solver->val(l) > 0 ? 1 : 0;
       }
+    for (size_t i = 0; i < cube.pi2.size(); i++)
+      if (e.pi2Stamp[i] == e.epoch)
+        cube.pi2[i] = e.solver->val(e.pi2Lit[i]) > 0 ? 1 : 0;
     for (size_t f = 0; f < cube.state.size(); f++)
       if (e.stateStamp[f] == e.epoch && d.flops[f].scan) {
         int l = e.stateLit[f];

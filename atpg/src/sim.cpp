@@ -227,7 +227,8 @@ void Simulator::run(Block &b, int domain, bool transition) const {
     b.state2Zero = b.stateZero;
   } else {
     capture(b.f1, domain, b.stateOne, b.stateZero, b.state2One, b.state2Zero, nullptr, nullptr);
-    evalFrame(b.f2, b.state2One, b.state2Zero, b.piOne, b.piZero);
+    bool second = !b.pi2One.empty();
+    evalFrame(b.f2, b.state2One, b.state2Zero, second ? b.pi2One : b.piOne, second ? b.pi2Zero : b.piZero);
     if (d.bistFlop >= 0)
       valid &= b.f2.zero[d.flops[d.bistFlop].d];
     capture(b.f2, domain, b.state2One, b.state2Zero, b.nextOne, b.nextZero, &b.enOne, &b.enZero);

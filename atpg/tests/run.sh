@@ -84,7 +84,63 @@ check "NAND input stuck-at-0 collapsed with the output" \
   "$(awk -F'\t' '$1=="g_nand/Y" && $3=="sa1" {print $10}' "$out/a/faults.tsv")"
 check "CaDiCaL version in run.txt" "$(awk -F'\t' '$1=="CaDiCaL" {print ($2 != "")}' "$out/a/run.txt")" 1
 
+# INPUTS CHANGING BETWEEN LAUNCH AND CAPTURE
+# With a and b held, no transition reaches g_and. Letting them change after the launch pulse detects it.
+check "AND output slow-to-rise blocked with the inputs held" \
+  "$(awk -F'\t' '$1=="g_and/Y" && $3=="str" {print $4}' "$out/a/faults.tsv")" BL
+run_change() {
+  "$tool" --top tiny --netlist "$1" --liberty "$lib" --chains "$here/tiny_chains.tsv" \
+    --constraints "$2" --out "$3" --threads 2 --seed 7 --time-limit 120 > "$3.log" 2>&1
+}
+if run_change "$here/tiny.v" "$here/tiny_change.atpg" "$out/f" && run_change "$here/tiny.v" "$here/tiny_change.atpg" "$out/g"; then
+  check "AND output slow-to-rise detected with changing inputs" \
+    "$(awk -F'\t' '$1=="g_and/Y" && $3=="str" {print $4 "/" $8}' "$out/f/faults.tsv")" DS/trans_clk
+  check "changing ports as a signal group" "$(grep -o '"_change_clk" = .*;' "$out/f/trans_clk.stil")" \
+    "\"_change_clk\" = '\"a\" + \"b\"';"
+  check "second vector between the pulses" \
+    "$(sed -n '/"launch_capture_clk" {/,/^  }/p' "$out/f/trans_clk.stil" | sed -n 4,6p | tr '\n' ' ' | tr -s ' ')" \
+    ' W "launch_clk_change"; V { "clk"=P; "_change_clk"=#; } W "launch_clk"; '
+  check "stuck-at set unchanged by the changing ports" \
+    "$(sed -n '/^Pattern "/,$p' "$out/f/stuck_clk.stil" | cksum)" "$(sed -n '/^Pattern "/,$p' "$out/a/stuck_clk.stil" | cksum)"
+  if "$python" "$here/tiny_sim.py" "$out/f/trans_clk.stil"; then
+    echo "PASS: patterns with a second input vector agree with a serial-shift simulation of tiny.v"
+  else
+    echo "FAIL: patterns with a second input vector disagree with a serial-shift simulation of tiny.v"
+    status=1
+  fi
+  if cmp -s "$out/f/faults.tsv" "$out/g/faults.tsv" && cmp -s "$out/f/trans_clk.stil" "$out/g/trans_clk.stil"; then
+    echo "PASS: repeated run with changing ports is identical"
+  else
+    echo "FAIL: repeated run with changing ports differs"
+    status=1
+  fi
+else
+  echo "FAIL: tool exited non-zero with tiny_change.atpg"
+  status=1
+fi
+
 # BAD INPUT MUST FAIL
+for bad in reset:rst_n clear:clear; do
+  file=${bad%%:*}
+  port=${bad#*:}
+  if run_change "$here/tiny_reset.v" "$here/bad_$file.atpg" "$out/$file"; then
+    echo "FAIL: reset $port accepted as a changing port"
+    status=1
+  elif grep -q "FAIL: .*bad_$file.atpg:7: $port is a reset and cannot change between the pulses" "$out/$file.log"; then
+    echo "PASS: reset $port refused as a changing port"
+  else
+    echo "FAIL: reset $port not reported as a changing port"
+    cat "$out/$file.log"
+    status=1
+  fi
+done
+if run_change "$here/tiny_reset.v" "$here/tiny_change.atpg" "$out/h"; then
+  echo "PASS: netlist with resets runs when only data inputs change"
+else
+  echo "FAIL: netlist with resets fails when only data inputs change"
+  status=1
+fi
+
 if "$tool" --top tiny --netlist "$here/tiny.v" --liberty "$lib" --chains "$here/tiny_chains.tsv" \
     --constraints "$here/tiny.atpg" --out "$out/e" --threads 2 --seed 7 --sets flush,stuck_clk \
     --credit "$here/bad_credit.tsv" > "$out/e.log" 2>&1; then

@@ -23,6 +23,8 @@ def main(path):
     calls = re.findall(r'Call "([a-z_]+)" \{([^}]*)\}', body)
     groups = re.search(r'"_pi" = \'([^\']*)\'', text).group(1)
     pi_names = re.findall(r'"([^"]+)"', groups)
+    changing = re.search(r'"_change_clk" = \'([^\']*)\'', text)
+    change_names = re.findall(r'"([^"]+)"', changing.group(1)) if changing else []
     state = [None] * 4
     errors = 0
     strobes = 0
@@ -49,7 +51,9 @@ def main(path):
                     errors += 1
             state = nxt
             if name.startswith("launch_capture"):
-                state, _ = logic(state, a, b)
+                # the changing inputs take their second value after the launch pulse
+                pis.update(zip(change_names, values.get("_change_clk", "")))
+                state, _ = logic(state, int(pis["a"]), int(pis["b"]))
     print(f"{path}: {strobes} strobes, {errors} mismatches")
     return errors == 0 and strobes > 0
 

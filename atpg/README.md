@@ -53,8 +53,16 @@ Each line holds a keyword, an object and a value, and must end with a reason aft
 | `hold` | input port | value in every load and capture |
 | `load` | input port or `*` | value while the chains shift (`*` covers every other data input) |
 | `state` | scan register | state after every load and after every capture pulse; its D must be a known 0 in every capture frame |
+| `change` | input port or bus | may take a second value after the launch pulse of the transition sets of the clock named as the value (`clk` or `ring_clk`) |
 
 Clock ports are 0 in every capture frame and `scan_in` is unknown outside the shift.
+
+A `change` line is refused, with a `FAIL:` line naming the constraint, for a clock, a `scan_in` port,
+`test_mode`, `scan_en`, `trst_n`, a port held by `hold`, and a reset. A port counts as a reset when its
+name contains `rst_n` or when it reaches the SETN or RESETN pin of a non-scan cell through logic,
+because it would change register state between the pulses outside the clock. The chip's file lets the
+pixel streams and `evt_ready` change in `trans_clk` and the ring inputs in `trans_ring`, each within the
+input budget that the capture constraints give it.
 
 ## Models
 
@@ -87,13 +95,18 @@ every unknown source at X, which gives either a test that holds for any value of
 proof that none exists. Finally the patterns are compacted by reverse-order fault simulation.
 
 Transition test generation uses two frames. The initial value must be at the pin in the launch frame,
-and the stuck-at fault of that value must be detected in the capture frame, with the inputs held over
-both frames and only the cells of the pulsed domain clocked. A structural screen (net held at the
-stuck value, no path to an observation point, no launch) only picks candidates. Each of them gets
-its own SAT call under the test constraints, and a fault whose proof aborts stays UD. A stuck-at proof
-of the same pin and value in the same domain carries over to the transition fault, because the capture
-frame can only reach a subset of the load states and no output is strobed. This holds only while no
-non-scan cell of the domain has a known load state, so the tool checks that first.
+and the stuck-at fault of that value must be detected in the capture frame, with only the cells of the
+pulsed domain clocked. Inputs are held over both frames, except that a port with a `change` line for the
+pulsed domain has a second, independent value in the capture frame. Random patterns draw it, SAT gives
+it its own variable, and fault simulation, compaction, the proofs and the STIL sets use it. The stuck-at
+sets draw no second value, so their patterns do not depend on the `change` lines. A structural screen
+(net held at the stuck value, no path to an observation point, no launch from a register or changing
+input) only picks candidates. Each of them gets its own SAT call under the test constraints, and a fault
+whose proof aborts stays UD. A stuck-at proof of the same pin and value in the same domain carries over
+to the transition fault, because the capture frame can only reach a subset of the load states and no
+output is strobed. A changing input takes a value in the capture frame that the stuck-at test could also
+apply, so the argument still holds with `change` lines. It fails only while a non-scan cell of the
+domain has a known load state, so the tool checks that first.
 
 | Class | Meaning |
 |---|---|
@@ -148,7 +161,7 @@ scan cell in both frames.
 | File | Contents |
 |---|---|
 | `faults.tsv` | one row per uncollapsed fault and model |
-| `stuck_clk.stil`, `stuck_ring.stil`, `trans_clk.stil`, `trans_ring.stil`, `flush.stil` | patterns |
+| `stuck_clk.stil`, `stuck_ring.stil`, `trans_clk.stil`, `trans_ring.stil`, `flush.stil` | patterns, see below |
 | `masks.tsv` | every X expected value with its structural source |
 | `coverage.txt` | figures per copy, top and chip, causes of what is left, pattern counts, credit rules |
 | `run.txt` | command line, CaDiCaL version, wall time per phase, peak memory, threads, seed |
@@ -160,3 +173,41 @@ cells with no named neighbour within six levels stay `glue`.
 
 Load strings are left-padded with 0 and unload strings right-padded with X to the longest chain, so
 every string has the same length.
+
+## Capture procedures
+
+Every set carries the same header and procedures. `capture_clk` and `capture_ring_clk` apply `_pi` in
+a 5 ns settle cycle, strobe `_po` at its end and give one pulse. `launch_capture_clk` and
+`launch_capture_ring_clk` apply `_pi` in the settle cycle and give two pulses of their clock. When the
+constraints let ports of that domain change, the file splits `_pi` into `_change_clk` and `_held_clk`
+(`_change_ring` and `_held_ring`), and the launch vector uses its own table, in which the changing
+ports move after the launch edge:
+
+```
+"launch_capture_clk" {
+  W "settle";
+  V { "_pi"=#; "_po"=\r87 X; }
+  W "launch_clk_change";
+  V { "clk"=P; "_change_clk"=#; }
+  W "launch_clk";
+  V { "clk"=P; }
+  W "settle";
+  V { "scan_en"=1; }
+}
+```
+
+A transition pattern then passes both vectors, for example
+`Call "launch_capture_clk" { "_pi"=0110...; "_change_clk"=1011...; }`, where `_pi` holds the launch
+values of every port and `_change_clk` the capture values of the changing ports.
+
+| Table | Period | Rising edge | Changing ports move at |
+|---|---|---|---|
+| `launch_clk_change` | 941 ps | 235 ps | 470 ps |
+| `launch_ring_change` | 4 ns | 1 ns | 2 ns |
+
+The move sits halfway between the launch edge and the latest time that the capture budget allows
+(the capture edge less 470 ps for the pixel streams, 2000 ps for the ring inputs). The new values are
+held through the capture pulse and the settle cycle after it. Like the port budgets, these times count
+from the clock at the port registers, so on the tester the move follows the launch edge at the clk pin
+by the clock insertion delay as well.
+

@@ -53,7 +53,13 @@ the strobes come before the drives.
 
 A direct load first runs four shift cycles with the scan inputs at 0, so that the cells outside the
 chains see shift clocks as they would in a serial load. The transition window opens at the first of the
-two capture pulses and closes after the second. In sets without an at-speed capture (flush, TAP, memory
+two capture pulses and closes after the second.
+
+A procedure parameter is taken from the group of the Call that the procedure names. A signal can be in
+two groups of one Call, as the changing inputs of a transition pattern are: `_pi` gives their launch
+value in the settle cycle and `_change_clk` (or `_change_ring`) their capture value in the launch
+vector. The launch vector's table moves them after the rising edge, inside the transition window, so a
+planted slow-to-rise or slow-to-fall site on an input path sees the move before the capture pulse. In sets without an at-speed capture (flush, TAP, memory
 test) a transition fault keeps its window open through the whole set.
 
 An X in the expected data is masked and counted by the cause given in the ATPG `masks.tsv`. The TAP
@@ -119,6 +125,18 @@ the netlist, with every primary input, flop state and macro output free, and eve
 latch, clock gate or macro, and every primary output, observed. UNSAT counts as proven, and anything
 else as not proven. A transition fault is proven through the stuck-at fault of its final value,
 because a slow-to-rise pin differs from the good pin only while it is held low.
+
+A memory-test transition credit (class DM, model str or stf) is planted as a delay site rather than a
+window, because a window held open through the whole set would turn it into a stuck-at fault. The site
+samples its pin when the testbench raises `patsim_track` just before each rising edge of `clk`, and takes
+that sample as its held value after the edge. A slow-to-rise pin is the AND of its value in this cycle and
+in the one before, a slow-to-fall pin the OR, so the fault differs from the good pin for one clk cycle
+at each change (`bench --window delay`, `--delay-clock` for another port). Besides the draws above, 30
+of these credits per level are drawn with a generator of their own (`--memtest-count`), so the other
+draws stay as they were. They are marked `delay` in a fourth column of the site file and appear as
+"memory-test delay" in the summary. `make_bad.py --kind uncredited-delay` writes a chip ATPG folder in
+which the only memory-test transition credit at each level is a read-path fault that the credit left
+out, so the planted check must report both draws as missed.
 
 ## Short run for CI
 
