@@ -65,11 +65,17 @@ def set_of(row):
     return {"DC": "flush", "DT": "tap", "DM": "memtest"}.get(row["class"], row["set"])
 
 
+def delayed(row):
+    """A memory-test transition credit is planted as a one-cycle delay at every change of its pin, because a
+    window held open through the whole set would make it a stuck-at fault."""
+    return row["model"] in ("str", "stf") and set_of(row) == "memtest"
+
+
 # DRAWS
 FAMILIES = (("stuck-at", ("sa0", "sa1")), ("transition", ("str", "stf")))
 
 
-def draw(rows, sets, levels, count, undetectable_count, seed, families=FAMILIES):
+def draw(rows, sets, levels, count, undetectable_count, seed, families=FAMILIES, memtest_count=30):
     generator = random.Random(seed)
     draws = []
     lacking = sorted({set_of(row) for row in rows if row["class"] in DETECTED and set_of(row) not in sets})
@@ -88,6 +94,22 @@ def draw(rows, sets, levels, count, undetectable_count, seed, families=FAMILIES)
     if undetectable_count and not pool:
         fail("no RE or TI fault to draw from")
     draws += generator.sample(pool, min(undetectable_count, len(pool)))
+
+    # Memory-test delay draws come last and from their own generator, so the draws above stay as they were.
+    if memtest_count and "memtest" not in sets:
+        print("NOTE no memtest.stil, so no memory-test delay draws")
+    if memtest_count and "memtest" in sets and any(family == "transition" for family, _ in families):
+        generator = random.Random(seed + 1)
+        taken = {id(row) for row in draws}
+        for level in levels:
+            pool = [row for row in rows if row["level"] == level and row["class"] == "DM" and delayed(row)
+                    and id(row) not in taken]
+            if not pool:
+                fail(f"no memory-test transition credit at level {level} to draw from")
+            if len(pool) < memtest_count:
+                print(f"NOTE {level} memory-test delay: only {len(pool)} credited faults, all drawn")
+            draws += [dict(row, family="memory-test delay")
+                      for row in generator.sample(pool, min(memtest_count, len(pool)))]
     return draws
 
 
@@ -102,7 +124,11 @@ def find_sets(folders):
 
 
 def site_lines(detected):
-    return "".join(f"{number}\t{row['pin']}\t{row['model']}\n" for number, row in enumerate(detected, 1))
+    lines = []
+    for number, row in enumerate(detected, 1):
+        mode = "\tdelay" if delayed(row) else ""
+        lines.append(f"{number}\t{row['pin']}\t{row['model']}{mode}\n")
+    return "".join(lines)
 
 
 def families_of(models):
@@ -112,11 +138,11 @@ def families_of(models):
     return families
 
 
-def write_sites(atpg, chip, out, count=300, undetectable=50, models="stuck-at,transition"):
+def write_sites(atpg, chip, out, count=300, undetectable=50, models="stuck-at,transition", memtest_count=30):
     """Sites of the draw, written to out/sites.txt for a build that this check can reuse."""
     rows = read_faults(os.path.join(atpg, "faults.tsv"))
     draws = draw(rows, find_sets([atpg]), ("part", "top") if chip else ("part",), count, undetectable, read_seed(),
-                 families_of(models))
+                 families_of(models), memtest_count)
     path = os.path.join(out, "sites.txt")
     with open(path, "w") as handle:
         handle.write(site_lines([row for row in draws if row["class"] in DETECTED]))
@@ -134,6 +160,8 @@ def job_line(name, fault, seed, stil, row):
         mode, patterns = "sequence", "-"
     # Transition faults outside an at-speed capture keep their window open through the whole set
     window = "capture" if set_name.startswith("trans") or row["model"] in ("sa0", "sa1") else "always"
+    if delayed(row):
+        window = "delay"
     return f"{name} {fault} {seed} {stil} {mode} {patterns} {window}"
 
 
@@ -172,6 +200,8 @@ def main():
     parser.add_argument("--count", type=int, default=300, help="detected draws per level and model")
     parser.add_argument("--undetectable", type=int, default=50)
     parser.add_argument("--models", default="stuck-at,transition", help="fault models to draw detected faults from")
+    parser.add_argument("--memtest-count", type=int, default=30,
+                        help="memory-test transition credits per level, planted as one-cycle delays")
     parser.add_argument("--workers", type=int, default=3)
     parser.add_argument("--timeout", type=int, default=900, help="seconds per simulation or proof")
     parser.add_argument("--build-timeout", type=int, default=3600, help="seconds for writing and compiling the netlist")
@@ -192,7 +222,8 @@ def main():
     rows = read_faults(os.path.join(args.atpg, "faults.tsv"))
     seed = read_seed()
     levels = ("part", "top") if args.top else ("part",)
-    draws = draw(rows, sets, levels, args.count, args.undetectable, seed, families_of(args.models))
+    draws = draw(rows, sets, levels, args.count, args.undetectable, seed, families_of(args.models),
+                 args.memtest_count)
     print(f"{len(rows)} faults read, sets {', '.join(sorted(sets))}, seed {seed}, {len(draws)} drawn")
 
     # INSTRUMENTED NETLIST
@@ -305,7 +336,7 @@ def main():
         for row, set_name, pattern, result, seconds, detail in entries:
             handle.write(f"{row['pin']}\t{row['model']}\t{row['class']}\t{row['level']}\t{set_name}\t"
                          f"{pattern}\t{result}\t{seconds:.2f}\t{detail}\n")
-            family = "stuck-at" if row["model"] in ("sa0", "sa1") else "transition"
+            family = row.get("family") or ("stuck-at" if row["model"] in ("sa0", "sa1") else "transition")
             group = "RE/TI" if row["class"] in UNDETECTABLE else row["level"]
             counts = summary.setdefault((group, family, row["class"]), [0, 0, 0, 0])
             counts[0] += 1
@@ -326,6 +357,14 @@ def main():
         if result not in ("detected", "proven"):
             lines.append(f"NOT CONFIRMED {row['pin']} {row['model']} {row['class']} {row['level']} set {set_name} "
                          f"pattern {pattern}: {result} {detail}")
+    spread = {}
+    for row in detected:
+        if row.get("family"):
+            key = f"{row['copy']} {row['unit']}"
+            spread[key] = spread.get(key, 0) + 1
+    if spread:
+        lines.append("memory-test delay draws by copy and unit: "
+                     + ", ".join(f"{key} {count}" for key, count in sorted(spread.items())))
     totals = {}
     for (group, family, _), counts in summary.items():
         total = totals.setdefault((group, family), [0, 0, 0, 0])

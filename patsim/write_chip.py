@@ -10,20 +10,23 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from netlist import MACRO, PARTITION, Design, NetlistError, base_name  # noqa: E402
 
 MODELS = ("sa0", "sa1", "str", "stf")
+SITE_MODES = ("window", "delay")
 CONTROL_PORTS = ("patsim_fault", "patsim_window", "patsim_track", "patsim_load", "patsim_read")
 
 
 def read_sites(path):
-    """Fault sites as [(index, flat pin, model)], index from 1."""
+    """Fault sites as [(index, flat pin, model, mode)], index from 1. The mode column is optional."""
     sites = []
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             fields = line.split()
             if not fields or fields[0] == "index":
                 continue
-            if len(fields) != 3 or fields[2] not in MODELS or not fields[0].isdigit() or int(fields[0]) < 1:
-                raise NetlistError(f"{path}:{number}: expected 'index pin model', found {line.strip()}")
-            sites.append((int(fields[0]), fields[1], fields[2]))
+            mode = fields[3] if len(fields) == 4 else "window"
+            if len(fields) not in (3, 4) or fields[2] not in MODELS or not fields[0].isdigit() or int(fields[0]) < 1 \
+                    or mode not in SITE_MODES or (mode == "delay" and fields[2] not in ("str", "stf")):
+                raise NetlistError(f"{path}:{number}: expected 'index pin model [mode]', found {line.strip()}")
+            sites.append((int(fields[0]), fields[1], fields[2], mode))
     return sites
 
 
@@ -126,11 +129,21 @@ class ModuleWriter:
     def fault_chain(self, source, faults, label):
         """Wires that take source through each planted fault of one pin, the last one returned."""
         current = source
-        for index, model in faults:
+        for index, model, mode in faults:
             wire = f"f{index}"
-            self.lines.append(f"  wire {wire};  // {label} {model}")
+            self.lines.append(f"  wire {wire};  // {label} {model}{' delay' if mode == 'delay' else ''}")
             if model in ("sa0", "sa1"):
                 self.lines.append(f"  assign {wire} = patsim_fault == 32'd{index} ? 1'b{model[2]} : {current};")
+            elif mode == "delay":
+                # One clk cycle late at every change. The testbench raises patsim_track before each clk rise,
+                # which samples the pin, and lowers it after the edge, which makes that sample the held value.
+                sample, held = f"d{index}", f"h{index}"
+                operator = "&" if model == "str" else "|"
+                self.lines.append(f"  reg {sample}, {held};")
+                self.lines.append(f"  always @(posedge patsim_track) {sample} <= {current};")
+                self.lines.append(f"  always @(negedge patsim_track) {held} <= {sample};")
+                self.lines.append(f"  assign {wire} = patsim_fault == 32'd{index} ? {current} {operator} {held} : "
+                                  f"{current};")
             else:
                 # The pin keeps what it has seen in the window in a register that the testbench updates after
                 # every evaluation. A latch in the pin path would delay a clock pin by one evaluation, and the
@@ -257,7 +270,7 @@ def main():
     # Fault sites by level
     by_level = {}
     flat_names = {flat: cell for flat, cell, _, _ in design.cells()}
-    for index, pin_name, model in sites:
+    for index, pin_name, model, mode in sites:
         instance, _, pin = pin_name.rpartition("/")
         cell = flat_names.get(instance)
         if cell is None or MACRO.match(cell) or pin not in (design.cell_pins(cell) or {}):
@@ -268,7 +281,7 @@ def main():
         match = re.match(r"(u_part\d+)/(.*)", instance)
         if design.top is not None and match and match.group(1) in design.copies:
             prefix, local = match.group(1) + "/", match.group(2)
-        by_level.setdefault(prefix, {}).setdefault((local, pin), []).append((index, model))
+        by_level.setdefault(prefix, {}).setdefault((local, pin), []).append((index, model, mode))
 
     # Netlist
     text = [DPI_PACKAGE]
@@ -305,9 +318,9 @@ def main():
         for flat, number in numbers.items():
             writer.writerow([number, flat, kinds[flat]])
     with open(os.path.join(args.out, "sites.tsv"), "w") as handle:
-        handle.write("index\tpin\tmodel\n")
-        for index, pin_name, model in sites:
-            handle.write(f"{index}\t{pin_name}\t{model}\n")
+        handle.write("index\tpin\tmodel\tmode\n")
+        for index, pin_name, model, mode in sites:
+            handle.write(f"{index}\t{pin_name}\t{model}\t{mode}\n")
     print(f"chip netlist {design.root.name}: {len(design.cells())} cells, {len(numbers)} flops, "
           f"{len(sites)} fault sites, written to {args.out}")
     return 0

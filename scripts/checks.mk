@@ -164,13 +164,17 @@ check-memtest-set: $(NETLISTS)
 	@mkdir -p $(ATPG_DIR); $(call TEST_SET,memtest_set,timeout 3600 $(PYTHON_EXE) scripts/memtest_patterns.py \
 	  --netlist $(TOP_NETLIST) --netlist $(PART_NETLIST) $(addprefix --macro-model ,$(MACRO_MODELS)) \
 	  --out $(ATPG_DIR)/memtest.stil --simulate $(CHECK_DIR)/memtest_sim && timeout 900 $(PYTHON_EXE) \
-	  scripts/memtest_credit.py --part $(PART_NETLIST) --top $(TOP_NETLIST) --out $(ATPG_DIR))
+	  scripts/memtest_credit.py --part $(PART_NETLIST) --top $(TOP_NETLIST) --out $(ATPG_DIR) && timeout 3600 \
+	  $(PYTHON_EXE) scripts/memtest_transition.py --part $(PART_NETLIST) --top $(TOP_NETLIST) \
+	  --stil $(ATPG_DIR)/memtest.stil $(addprefix --macro-model ,$(MACRO_MODELS)) --out $(ATPG_DIR) \
+	  --simulate $(CHECK_DIR)/memtest_trace --workers 2)
 
 check-atpg: $(NETLISTS) $(ATPG_BIN) check-tap-set check-memtest-set
 	@mkdir -p $(ATPG_DIR); $(call TEST_SET,atpg,$(ATPG_BIN) --top pfd_top --netlist $(TOP_NETLIST) \
 	  --netlist $(PART_NETLIST) --liberty $(LIBERTY_DIR) --chains $(TOP_ORDER) --part-chains $(PART_ORDER) \
 	  --constraints constraints/pfd_top.atpg --threads $(ATPG_THREADS) --seed $(ATPG_SEED) --time-limit 3600 \
-	  --credit $(ATPG_DIR)/tap_credit.tsv --credit $(ATPG_DIR)/memtest_credit.tsv --out $(ATPG_DIR))
+	  --credit $(ATPG_DIR)/tap_credit.tsv --credit $(ATPG_DIR)/memtest_credit.tsv \
+	  --credit $(ATPG_DIR)/memtest_transition.tsv --out $(ATPG_DIR))
 
 # The TAP set in Icarus with the kit's cell models, which takes about 25 minutes, so it is a target of its
 # own beside make checks. The simulation covers the TAP and its status path from the MBIST registers.
@@ -344,6 +348,11 @@ check-memtest-set-selftest: $(NETLISTS)
 	$(EXPECT_FAIL) memtest-credit '^FAIL u_thr_ram clean' $(SELFTEST_DIR)/memtest_credit.log \
 	  timeout 900 $(PYTHON_EXE) scripts/memtest_credit.py --part $(PART_NETLIST) \
 	  --top $(SELFTEST_DIR)/pfd_top.read_mux.memtest.v --out $(SELFTEST_DIR)/memtest_credit
+	$(EXPECT_FAIL) memtest-transition '^FAIL u_thr_ram clean' $(SELFTEST_DIR)/memtest_transition.log \
+	  timeout 3600 $(PYTHON_EXE) scripts/memtest_transition.py --part $(PART_NETLIST) \
+	  --top $(SELFTEST_DIR)/pfd_top.read_mux.memtest.v --stil $(SELFTEST_DIR)/memtest/memtest.stil \
+	  $(addprefix --macro-model ,$(MACRO_MODELS)) --out $(SELFTEST_DIR)/memtest_transition \
+	  --simulate $(SELFTEST_DIR)/memtest_trace --workers 2
 
 # The ATPG's own known-answer test and a netlist with an unknown cell.
 check-atpg-selftest: $(ATPG_BIN)
@@ -363,7 +372,15 @@ check-test-coverage-selftest:
 
 # A tied fault claimed as detected, one unload bit turned over and a missing set, on a partition-level
 # ATPG run made here. The planted check and the pattern simulation share these bad inputs.
+# Faults that the memory-test replay left uncredited are passed off as credited, so the planted check must
+# miss them. This needs the ATPG folder of make checks.
 check-planted-selftest: check-patterns-selftest
+	@test -f $(ATPG_DIR)/memtest_transition_left.tsv || { echo "FAIL planted self-test: run check-atpg first"; exit 1; }
+	$(PYTHON_EXE) patsim/make_bad.py --kind uncredited-delay --atpg $(ATPG_DIR) \
+	  --left $(ATPG_DIR)/memtest_transition_left.tsv --out $(SELFTEST_DIR)/uncredited_atpg
+	$(EXPECT_FAIL) planted-delay '^FAIL (part|top) memory-test delay: .* 1 missed' $(SELFTEST_DIR)/planted_delay.log \
+	  $(PYTHON_EXE) patsim/planted.py --part $(PART_NETLIST) --top $(TOP_NETLIST) --atpg $(SELFTEST_DIR)/uncredited_atpg \
+	  --sets $(ATPG_DIR) --out $(SELFTEST_DIR)/planted_delay --count 0 --undetectable 0 --memtest-count 1 --workers 3
 
 check-patterns-selftest: $(ATPG_BIN)
 	@mkdir -p $(SELFTEST_DIR)

@@ -617,11 +617,12 @@ class Simulator:
     """Three-valued, bit-parallel simulation of a set of cells. Lane 0 is the fault-free circuit, lane k the
     circuit with fault k. Nets not driven by the set are sources, set from outside; every other source is X."""
 
-    def __init__(self, design, cells, faults, lanes=None):
+    def __init__(self, design, cells, faults, lanes=None, delays=()):
         self.design = design
         self.cells = sorted(cells, key=lambda cell: cell.index)
         self.faults = list(faults)                 # (cell name, pin, value)
-        self.lanes = lanes or len(self.faults) + 1
+        self.delays = list(delays)                 # (cell name, pin, "str" or "stf"), lanes after the faults
+        self.lanes = lanes or len(self.faults) + len(self.delays) + 1
         self.all = (1 << self.lanes) - 1
         count = len(design.net_names)
         self.one = [0] * count
@@ -641,14 +642,46 @@ class Simulator:
             entry = forced.setdefault((name, pin), [0, 0])
             entry[value] |= 1 << lane
         self.forced = forced
+        delayed = {}
+        for lane, (name, pin, model) in enumerate(self.delays, start=len(self.faults) + 1):
+            if name not in members:
+                raise NetlistError(f"fault on {name}/{pin} outside the simulated cells")
+            if model not in ("str", "stf"):
+                raise NetlistError(f"delay fault model {model} on {name}/{pin}")
+            entry = delayed.setdefault((name, pin), [0, 0, None])
+            entry[model == "stf"] |= 1 << lane
+        self.delayed = delayed
+        self.delay_slots = []
         self.sequential = [cell for cell in self.cells if cell.model.kind in ("ff", "latch", "gate")]
         self.compile()
+
+    def delay_value(self, writer, cell, pin, one, zero, constants):
+        """A delayed pin shows the AND (slow to rise) or OR (slow to fall) of its value in this cycle and in
+        the last one. Six constants per pin hold the two lane masks, the last cycle's value and the value seen
+        in this one."""
+        entry = self.delayed.get((cell.name, pin))
+        if entry is None:
+            return one, zero
+        rise, fall, slot = entry
+        if slot is None:
+            slot = entry[2] = len(constants)
+            constants += [rise, fall, 0, 0, 0, 0]
+            self.delay_slots.append(slot)
+        mr, mf = f"K[{slot}]", f"K[{slot + 1}]"
+        p1, p0 = f"K[{slot + 2}]", f"K[{slot + 3}]"
+        a, b = writer.temp(), writer.temp()
+        writer.lines.append(f"K[{slot + 4}] = {one}; K[{slot + 5}] = {zero}")
+        writer.lines.append(f"{a} = ({one} & ~({mr} & ~{p1})) | ({mf} & {p1}); "
+                            f"{b} = ({zero} & ~({mf} & ~{p0})) | ({mr} & {p0})")
+        return a, b
 
     def pin_value(self, writer, cell, pin, constants):
         net = cell.pins.get(pin)
         if net is None:
             return ("0", "0")
         one, zero = f"O[{net}]", f"Z[{net}]"
+        if self.delayed:
+            one, zero = self.delay_value(writer, cell, pin, one, zero, constants)
         mask = self.forced.get((cell.name, pin))
         if mask is None:
             return one, zero
@@ -666,6 +699,10 @@ class Simulator:
         if net is None:
             return
         one, zero = value
+        if self.delayed and (cell.name, pin) in self.delayed:
+            a, b = writer.temp(), writer.temp()
+            writer.lines.append(f"{a} = {one}; {b} = {zero}")
+            one, zero = self.delay_value(writer, cell, pin, a, b, constants)
         mask = self.forced.get((cell.name, pin))
         if mask is not None:
             stuck0, stuck1 = mask
@@ -788,6 +825,18 @@ class Simulator:
         self.last_clock = {}
         self.data_one = {}
         self.data_zero = {}
+
+    def next_cycle(self):
+        """Close a clock cycle for the delay faults: the value each delayed pin saw in this cycle becomes its
+        last value. Call it after the settle with the clock low and before the edge. Returns whether any
+        last value changed."""
+        K = self.constants
+        changed = False
+        for slot in self.delay_slots:
+            if K[slot + 2] != K[slot + 4] or K[slot + 3] != K[slot + 5]:
+                K[slot + 2], K[slot + 3] = K[slot + 4], K[slot + 5]
+                changed = True
+        return changed
 
     def set(self, net, value):
         """value 0, 1 or None (X) on a source net, in every lane."""
@@ -1058,9 +1107,10 @@ def stil_header(title, ports):
     return lines, bits, inputs, outputs
 
 
-def stil_bench(patterns, ports, top, path):
+def stil_bench(patterns, ports, top, path, probes=None, trace=None):
     """A Verilog testbench that applies the vectors of a STIL file to top and compares every strobe. Input
-    waveforms must be levels at 0 (D/U) or one pulse (P), outputs one strobe each."""
+    waveforms must be levels at 0 (D/U) or one pulse (P), outputs one strobe each. With probes (Verilog
+    references below dut), each vector writes one line of their levels to trace, 1 ps before clk rises."""
     inputs = [name for name, direction in patterns.signals.items() if direction == "In"]
     outputs = [name for name, direction in patterns.signals.items() if direction == "Out"]
     tables = sorted({table for table, _ in patterns.vectors})
@@ -1138,19 +1188,33 @@ def stil_bench(patterns, ports, top, path):
                      f'$display("MISMATCH vector %0d {signal} reads %b, wanted %b", vector, {reference(signal)}, '
                      f"response[vector][{bit - 1}]); end end")
     lines += [f"        #{period:g};", "      join", "    end",
-              '    $display("VECTORS %0d STROBES %0d MISMATCHES %0d", vector, strobed, errors);',
-              "    $finish;", "  end", "endmodule"]
+              '    $display("VECTORS %0d STROBES %0d MISMATCHES %0d", vector, strobed, errors);']
+    if probes:
+        if "clk" not in pulses:
+            raise StilError("a trace needs a pulse on clk")
+        lines.insert(2, "  integer trace_file;")
+        lines += ["    $fclose(trace_file);", "    $finish;", "  end", "", "  // PROBE TRACE", "  initial begin",
+                  f'    trace_file = $fopen("{os.path.abspath(trace)}", "w");',
+                  f"    #{pulses['clk'][0] - 1:g};", "    forever begin"]
+        for start in range(0, len(probes), 64):
+            group = probes[start:start + 64]
+            references = ", ".join(f"dut.{probe}" for probe in group)
+            lines.append(f'      $fwrite(trace_file, "{"%b" * len(group)}", {references});')
+        lines += ['      $fwrite(trace_file, "\\n");', f"      #{period:g};", "    end", "  end", "endmodule"]
+    else:
+        lines += ["    $finish;", "  end", "endmodule"]
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     return "stil_tb"
 
 
-def simulate_stil(patterns, ports, netlists, out, timeout):
-    """Apply a STIL file to pfd_top with Icarus. Returns (vectors applied, strobes made, mismatch lines, problem)."""
+def simulate_stil(patterns, ports, netlists, out, timeout, probes=None):
+    """Apply a STIL file to pfd_top with Icarus. Returns (vectors applied, strobes made, mismatch lines, problem).
+    With probes, their levels go to out/trace.txt, one line a vector."""
     from gatesim import simulate
     os.makedirs(out, exist_ok=True)
     bench = os.path.join(out, "stil_tb.v")
-    top = stil_bench(patterns, ports, "pfd_top", bench)
+    top = stil_bench(patterns, ports, "pfd_top", bench, probes, os.path.join(out, "trace.txt"))
     log, problem = simulate(bench, top, netlists, out, timeout)
     if problem:
         return None, None, [], problem

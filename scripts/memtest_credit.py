@@ -14,7 +14,7 @@ PARSER.add_argument("--part", required=True, help="the partition's netlist")
 PARSER.add_argument("--top", required=True, help="the top's netlist")
 PARSER.add_argument("--out", required=True, help="folder for memtest_credit.tsv and the summary")
 PARSER.add_argument("--repeat", type=int, default=3, help="times each March C- element's read-write pair is applied")
-ARGS = PARSER.parse_args()
+ARGS = None
 
 COPIES = [f"u_part{index}" for index in range(4)]
 ENGINE = {"mem_check_reg": "check", "mem_expect_reg": "expect", "mem_clear_reg": "clear"}
@@ -199,110 +199,118 @@ def role_of(wrapper, cell, pin):
     return {"read": "memory side", "unknown": "observe side"}.get(role, role)
 
 
-# INPUTS
-for path in (ARGS.part, ARGS.top):
-    if not os.path.isfile(path):
-        report(False, "input", f"{path} is missing")
-if failures:
-    finish()
-os.makedirs(ARGS.out, exist_ok=True)
-rows, summary, reasons, gap = [], [], {}, []
-considered = credited = 0
-for level, path in (("pfd_part", ARGS.part), ("pfd_top", ARGS.top)):
-    started = time.time()
-    try:
-        design = load_design(path, level)
-        wrappers = wrappers_of(design)
-    except (NetlistError, OSError) as error:
-        report(False, level, str(error))
+def main():
+    global ARGS
+    ARGS = PARSER.parse_args()
+
+    # INPUTS
+    for path in (ARGS.part, ARGS.top):
+        if not os.path.isfile(path):
+            report(False, "input", f"{path} is missing")
+    if failures:
         finish()
-    expected = 9 if level == "pfd_part" else 3
-    report(len(wrappers) == expected, f"{level} wrappers", f"{len(wrappers)} found, {expected} wanted")
-    copies = COPIES if level == "pfd_part" else [None]
-    test_nets, stack = {design.port_net("test_mode")}, [design.port_net("test_mode")]
-    while stack:
-        for cell, pin in design.loads.get(stack.pop(), []):
-            output = cell.pins.get(cell.model.outputs[0]) if cell.model.outputs else None
-            if cell.model.kind == "comb" and len(cell.model.inputs) == 1 and output not in test_nets:
-                test_nets.add(output)
-                stack.append(output)
-    for wrapper in sorted(wrappers, key=lambda item: flag_bit(item.name) if flag_bit(item.name) is not None else 99):
-        bit = flag_bit(wrapper.name)
-        if bit is None:
-            report(False, "wrapper", f"{wrapper.name} has no flag in MBIST_STATUS")
-            continue
-        unknown = sorted({re.sub(r"\[\d+\]$", "", str(detail)) for role, detail in wrapper.roles.values()
-                          if role == "unknown"})
-        observe_count = sum(1 for role, detail in wrapper.roles.values()
-                            if role == "unknown" and re.search(r"/observe_reg\[\d+\]$", str(detail)))
-
-        # fault-free flag, and the flag with each read bit wrong once
-        width = len(wrapper.read_nets)
-        simulator = wrapper.run([], {lane: lane - 1 for lane in range(1, width + 1)}, width + 1)
-        output = wrapper.flag.pins[wrapper.output_pin]
-        good = simulator.value(output)
-        clear_level = flop_output(wrapper.flag, wrapper.output_pin, 0)
-        caught = sum(1 for lane in range(1, width + 1) if simulator.value(output, lane) == 1 - clear_level)
-        state = "clear" if good == clear_level else f"set (output {good})" if good is not None else "unknown"
-        report(good == clear_level, f"{wrapper.name} clean", f"flag {state} after March C-")
-        report(caught == width, f"{wrapper.name} read bits", f"{caught} of {width} wrong bits set the flag")
-
-        # faults between the read data and the flag
-        faults = fault_list(wrapper.between)
-        simulator = wrapper.run(faults)
-        if simulator.value(output) != clear_level:
-            report(False, f"{wrapper.name} faults", "the fault-free lane sets the flag")
-            continue
-        wrong = simulator.zero[output] if clear_level else simulator.one[output]
-        unsure = ~(simulator.one[output] | simulator.zero[output]) & simulator.all
-        hits = set(lane_bits(wrong & ~1))
-        undecided = set(lane_bits(unsure & ~1))
-        on_read = [cell for cell in wrapper.between if any(wrapper.roles.get(net, ("",))[0] == "read"
-                                                         for pin, net in cell.pins.items() if pin in cell.model.inputs)]
-        # read multiplexers that synthesis left off the compare path, whose memory-side pins March C- never sees
-        members = {cell.name for cell in wrapper.between}
-        off_path = []
-        for net in wrapper.read_nets:
-            for cell, pin in design.loads.get(net, []):
-                if cell.name not in members and any(cell.pins.get(other) in test_nets for other in cell.model.inputs
-                                                    if other != pin):
-                    off_path.append(f"{cell.name}/{pin}")
-        gap.append((level, wrapper.name, len(off_path), len(copies), off_path[:1]))
-        for lane, (name, pin, value) in enumerate(faults, start=1):
-            cell = wrapper.design.by_name[name]
-            if lane in hits:
-                for copy in copies:
-                    rows.append(f"{copy + '/' if copy else ''}{name}/{pin}\tsa{value}\tDM\tmemtest\t0")
+    os.makedirs(ARGS.out, exist_ok=True)
+    rows, summary, reasons, gap = [], [], {}, []
+    considered = credited = 0
+    for level, path in (("pfd_part", ARGS.part), ("pfd_top", ARGS.top)):
+        started = time.time()
+        try:
+            design = load_design(path, level)
+            wrappers = wrappers_of(design)
+        except (NetlistError, OSError) as error:
+            report(False, level, str(error))
+            finish()
+        expected = 9 if level == "pfd_part" else 3
+        report(len(wrappers) == expected, f"{level} wrappers", f"{len(wrappers)} found, {expected} wanted")
+        copies = COPIES if level == "pfd_part" else [None]
+        test_nets, stack = {design.port_net("test_mode")}, [design.port_net("test_mode")]
+        while stack:
+            for cell, pin in design.loads.get(stack.pop(), []):
+                output = cell.pins.get(cell.model.outputs[0]) if cell.model.outputs else None
+                if cell.model.kind == "comb" and len(cell.model.inputs) == 1 and output not in test_nets:
+                    test_nets.add(output)
+                    stack.append(output)
+        for wrapper in sorted(wrappers, key=lambda item: flag_bit(item.name) if flag_bit(item.name) is not None else 99):
+            bit = flag_bit(wrapper.name)
+            if bit is None:
+                report(False, "wrapper", f"{wrapper.name} has no flag in MBIST_STATUS")
                 continue
-            why = "flag unknown" if lane in undecided else "flag not set"
-            key = (why, role_of(wrapper, cell, pin), value)
-            reasons.setdefault(key, [0, f"{name}/{pin}"])[0] += len(copies)
-        considered += len(faults) * len(copies)
-        credited += len(hits) * len(copies)
-        summary.append(f"{level}\t{wrapper.name}\t{2 + bit}\t{len(wrapper.between)}\t{len(on_read)}\t{len(faults)}\t"
-                       f"{len(hits)}\t{len(undecided)}\t{len(copies)}\t{observe_count} observe_reg"
-                       + "".join(f", {name}" for name in unknown if not name.endswith("/observe_reg")))
-    print(f"{level}: {time.time() - started:.1f} s")
+            unknown = sorted({re.sub(r"\[\d+\]$", "", str(detail)) for role, detail in wrapper.roles.values()
+                              if role == "unknown"})
+            observe_count = sum(1 for role, detail in wrapper.roles.values()
+                                if role == "unknown" and re.search(r"/observe_reg\[\d+\]$", str(detail)))
 
-# RESULTS
-with open(os.path.join(ARGS.out, "memtest_credit.tsv"), "w") as handle:
-    handle.write("pin\tmodel\tclass\tset\tpattern\n")
-    handle.write("".join(row + "\n" for row in rows))
-lines = [f"Faults considered: {considered} (stuck-at on every pin of the cells between rd_out and the fail flag, "
-         f"every copy counted). Credited DM: {credited}. Not credited: {considered - credited}.", "",
-         "level\twrapper\tstatus bit\tcells\tcells on rd_out\tfaults\tcredited\tflag unknown\tcopies\t"
-         "sources taken as unknown"] + summary
-lines += ["", "not credited\tpin role\tstuck at\tfaults\texample"]
-for (why, role, value), (count, example) in sorted(reasons.items(), key=lambda item: -item[1][0]):
-    lines.append(f"{why}\t{role}\t{value}\t{count}\t{example}")
-missed = sum(count * copies for _, _, count, copies, _ in gap)
-lines += ["", f"Memory-side pins of read multiplexers off the compare path (not considered above, never reached by "
-              f"March C-): {missed} pins, {2 * missed} stuck-at faults, every copy counted.",
-          "level\twrapper\tpins\tcopies\texample"]
-lines += [f"{level}\t{name}\t{count}\t{copies}\t{example[0] if example else '-'}"
-          for level, name, count, copies, example in gap]
-with open(os.path.join(ARGS.out, "memtest_summary.txt"), "w") as handle:
-    handle.write("\n".join(lines) + "\n")
-print("\n".join(lines))
-report(credited > 0, "credit", f"{credited} faults written to {os.path.join(ARGS.out, 'memtest_credit.tsv')}")
-finish()
+            # fault-free flag, and the flag with each read bit wrong once
+            width = len(wrapper.read_nets)
+            simulator = wrapper.run([], {lane: lane - 1 for lane in range(1, width + 1)}, width + 1)
+            output = wrapper.flag.pins[wrapper.output_pin]
+            good = simulator.value(output)
+            clear_level = flop_output(wrapper.flag, wrapper.output_pin, 0)
+            caught = sum(1 for lane in range(1, width + 1) if simulator.value(output, lane) == 1 - clear_level)
+            state = "clear" if good == clear_level else f"set (output {good})" if good is not None else "unknown"
+            report(good == clear_level, f"{wrapper.name} clean", f"flag {state} after March C-")
+            report(caught == width, f"{wrapper.name} read bits", f"{caught} of {width} wrong bits set the flag")
+
+            # faults between the read data and the flag
+            faults = fault_list(wrapper.between)
+            simulator = wrapper.run(faults)
+            if simulator.value(output) != clear_level:
+                report(False, f"{wrapper.name} faults", "the fault-free lane sets the flag")
+                continue
+            wrong = simulator.zero[output] if clear_level else simulator.one[output]
+            unsure = ~(simulator.one[output] | simulator.zero[output]) & simulator.all
+            hits = set(lane_bits(wrong & ~1))
+            undecided = set(lane_bits(unsure & ~1))
+            on_read = [cell for cell in wrapper.between if any(wrapper.roles.get(net, ("",))[0] == "read"
+                                                             for pin, net in cell.pins.items() if pin in cell.model.inputs)]
+            # read multiplexers that synthesis left off the compare path, whose memory-side pins March C- never sees
+            members = {cell.name for cell in wrapper.between}
+            off_path = []
+            for net in wrapper.read_nets:
+                for cell, pin in design.loads.get(net, []):
+                    if cell.name not in members and any(cell.pins.get(other) in test_nets for other in cell.model.inputs
+                                                        if other != pin):
+                        off_path.append(f"{cell.name}/{pin}")
+            gap.append((level, wrapper.name, len(off_path), len(copies), off_path[:1]))
+            for lane, (name, pin, value) in enumerate(faults, start=1):
+                cell = wrapper.design.by_name[name]
+                if lane in hits:
+                    for copy in copies:
+                        rows.append(f"{copy + '/' if copy else ''}{name}/{pin}\tsa{value}\tDM\tmemtest\t0")
+                    continue
+                why = "flag unknown" if lane in undecided else "flag not set"
+                key = (why, role_of(wrapper, cell, pin), value)
+                reasons.setdefault(key, [0, f"{name}/{pin}"])[0] += len(copies)
+            considered += len(faults) * len(copies)
+            credited += len(hits) * len(copies)
+            summary.append(f"{level}\t{wrapper.name}\t{2 + bit}\t{len(wrapper.between)}\t{len(on_read)}\t{len(faults)}\t"
+                           f"{len(hits)}\t{len(undecided)}\t{len(copies)}\t{observe_count} observe_reg"
+                           + "".join(f", {name}" for name in unknown if not name.endswith("/observe_reg")))
+        print(f"{level}: {time.time() - started:.1f} s")
+
+    # RESULTS
+    with open(os.path.join(ARGS.out, "memtest_credit.tsv"), "w") as handle:
+        handle.write("pin\tmodel\tclass\tset\tpattern\n")
+        handle.write("".join(row + "\n" for row in rows))
+    lines = [f"Faults considered: {considered} (stuck-at on every pin of the cells between rd_out and the fail flag, "
+             f"every copy counted). Credited DM: {credited}. Not credited: {considered - credited}.", "",
+             "level\twrapper\tstatus bit\tcells\tcells on rd_out\tfaults\tcredited\tflag unknown\tcopies\t"
+             "sources taken as unknown"] + summary
+    lines += ["", "not credited\tpin role\tstuck at\tfaults\texample"]
+    for (why, role, value), (count, example) in sorted(reasons.items(), key=lambda item: -item[1][0]):
+        lines.append(f"{why}\t{role}\t{value}\t{count}\t{example}")
+    missed = sum(count * copies for _, _, count, copies, _ in gap)
+    lines += ["", f"Memory-side pins of read multiplexers off the compare path (not considered above, never reached by "
+                  f"March C-): {missed} pins, {2 * missed} stuck-at faults, every copy counted.",
+              "level\twrapper\tpins\tcopies\texample"]
+    lines += [f"{level}\t{name}\t{count}\t{copies}\t{example[0] if example else '-'}"
+              for level, name, count, copies, example in gap]
+    with open(os.path.join(ARGS.out, "memtest_summary.txt"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    report(credited > 0, "credit", f"{credited} faults written to {os.path.join(ARGS.out, 'memtest_credit.tsv')}")
+    finish()
+
+
+if __name__ == "__main__":
+    main()
