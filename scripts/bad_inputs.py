@@ -12,7 +12,7 @@ from gatesim import read_ports  # noqa: E402
 PARSER = argparse.ArgumentParser(description="Copies of the design with one known fault, for the checks' self-tests.")
 PARSER.add_argument("fault", choices=["slvt", "hold-buffers", "utilization", "broken-chain", "scrambled-chains",
                                       "skipped-flop", "unreset-output", "stuck-macro", "stuck-merge",
-                                      "inverted-output", "stuck-read-mux"])
+                                      "inverted-output", "stuck-read-mux", "stuck-write-mux"])
 PARSER.add_argument("source", help="database or netlist to copy")
 PARSER.add_argument("output")
 PARSER.add_argument("--chains", help="chain order (scan_chains.tsv)")
@@ -379,6 +379,62 @@ def stuck_read_mux():
           f"{ARGS.output}; it {'also feeds' if feeds_flag else 'does not feed'} {flag}")
 
 
+def stuck_write_mux():
+    """The engine-side input of the write multiplexer of one bit of --instance's wd_in is tied to --value. The
+    multiplexer is the first cell behind that bit with an input that a memory-test engine register reaches."""
+    from faultsim import NetlistError, load_design
+    try:
+        design = load_design(ARGS.source, ARGS.top)
+    except (NetlistError, OSError) as error:
+        sys.exit(f"bad input: {ARGS.source} does not read: {error}")
+    macro = next((pins for cell_type, name, pins in design.blocks if name == ARGS.instance), None)
+    if macro is None or "wd_in" not in macro or not 0 <= ARGS.bit < len(macro["wd_in"]):
+        sys.exit(f"bad input: no macro {ARGS.instance} with wd_in[{ARGS.bit}] in {ARGS.source}")
+
+    # engine cone
+    stack = [net for cell in design.cells if re.search(r"/(element_reg\[\d+\]|phase_reg)$", cell.name)
+             for pin, net in cell.pins.items() if pin in cell.model.outputs]
+    engine = set(stack)
+    while stack:
+        for cell, _ in design.loads.get(stack.pop(), []):
+            for pin in cell.model.outputs if cell.model.kind == "comb" else []:
+                net = cell.pins.get(pin)
+                if net is not None and net not in engine:
+                    engine.add(net)
+                    stack.append(net)
+
+    net = macro["wd_in"][len(macro["wd_in"]) - 1 - ARGS.bit]
+    for _ in range(8):
+        driver = design.drivers.get(net)
+        if driver is None or driver[0].model.kind != "comb":
+            break
+        cell = driver[0]
+        inputs = [pin for pin in cell.model.inputs if pin in cell.pins]
+        if len(inputs) > 1:
+            chosen = [pin for pin in inputs if cell.pins[pin] in engine]
+            if len(chosen) != 1:
+                sys.exit(f"bad input: {cell.name} has {len(chosen)} inputs from the engine, one wanted")
+            break
+        net = cell.pins[inputs[0]]
+    else:
+        sys.exit(f"bad input: no multiplexer within 8 cells of {ARGS.instance} wd_in[{ARGS.bit}]")
+    if driver is None or driver[0].model.kind != "comb":
+        sys.exit(f"bad input: {ARGS.instance} wd_in[{ARGS.bit}] reaches no multiplexer")
+    pin = chosen[0]
+    with open(ARGS.source) as handle:
+        source = handle.read()
+    name = re.escape(cell.name if re.fullmatch(r"[A-Za-z_]\w*", cell.name) else f"\\{cell.name} ")
+    gate = re.search(rf"^\s*{cell.type}\s+{name}\s*\(.*?\);", source, re.M | re.S)
+    if gate is None:
+        sys.exit(f"bad input: no instance {cell.name} in {ARGS.source}")
+    body = re.sub(rf"\.{pin}\(\s*[^()]*\)", f".{pin}(1'b{ARGS.value})", gate.group(0), count=1)
+    with open(ARGS.output, "w") as handle:
+        handle.write(source[:gate.start()] + body + source[gate.end():])
+    print(f"bad input: {cell.name}/{pin} ({cell.type}), the engine side of the write multiplexer of {ARGS.instance} "
+          f"wd_in[{ARGS.bit}], tied to {ARGS.value} in {ARGS.output}")
+
+
 {"slvt": slvt, "hold-buffers": hold_buffers, "utilization": utilization, "broken-chain": broken_chain,
  "scrambled-chains": scrambled_chains, "skipped-flop": skipped_flop, "unreset-output": unreset_output, "stuck-macro": stuck_macro,
- "stuck-merge": stuck_merge, "inverted-output": inverted_output, "stuck-read-mux": stuck_read_mux}[ARGS.fault]()
+ "stuck-merge": stuck_merge, "inverted-output": inverted_output, "stuck-read-mux": stuck_read_mux,
+ "stuck-write-mux": stuck_write_mux}[ARGS.fault]()

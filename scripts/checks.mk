@@ -174,7 +174,7 @@ check-atpg: $(NETLISTS) $(ATPG_BIN) check-tap-set check-memtest-set
 	  --netlist $(PART_NETLIST) --liberty $(LIBERTY_DIR) --chains $(TOP_ORDER) --part-chains $(PART_ORDER) \
 	  --constraints constraints/pfd_top.atpg --threads $(ATPG_THREADS) --seed $(ATPG_SEED) --time-limit 3600 \
 	  --credit $(ATPG_DIR)/tap_credit.tsv --credit $(ATPG_DIR)/memtest_credit.tsv \
-	  --credit $(ATPG_DIR)/memtest_transition.tsv --out $(ATPG_DIR))
+	  --credit $(ATPG_DIR)/memtest_transition.tsv --credit $(ATPG_DIR)/memtest_write.tsv --out $(ATPG_DIR))
 
 # The TAP set in Icarus with the kit's cell models, which takes about 25 minutes, so it is a target of its
 # own beside make checks. The simulation covers the TAP and its status path from the MBIST registers.
@@ -353,6 +353,13 @@ check-memtest-set-selftest: $(NETLISTS)
 	  --top $(SELFTEST_DIR)/pfd_top.read_mux.memtest.v --stil $(SELFTEST_DIR)/memtest/memtest.stil \
 	  $(addprefix --macro-model ,$(MACRO_MODELS)) --out $(SELFTEST_DIR)/memtest_transition \
 	  --simulate $(SELFTEST_DIR)/memtest_trace --workers 2
+	$(PYTHON_EXE) scripts/bad_inputs.py stuck-write-mux $(TOP_NETLIST) $(SELFTEST_DIR)/pfd_top.write_mux.v \
+	  --instance u_thr_ram/u_macro --bit 0 --value 1
+	$(EXPECT_FAIL) memtest-write '^FAIL u_thr_ram write clean' $(SELFTEST_DIR)/memtest_write.log \
+	  timeout 3600 $(PYTHON_EXE) scripts/memtest_transition.py --part $(PART_NETLIST) \
+	  --top $(SELFTEST_DIR)/pfd_top.write_mux.v --stil $(SELFTEST_DIR)/memtest/memtest.stil \
+	  $(addprefix --macro-model ,$(MACRO_MODELS)) --out $(SELFTEST_DIR)/memtest_write \
+	  --simulate $(SELFTEST_DIR)/memtest_write_trace --workers 2
 
 # The ATPG's own known-answer test and a netlist with an unknown cell.
 check-atpg-selftest: $(ATPG_BIN)
