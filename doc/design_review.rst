@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and who worked concrete cases through it. A
 second reading of the plan added the cases S1 to S6, and a reading of the
-planned production test program the cases T1 to T5. Each finding below is
+planned production test program the cases T1 to T5, and a reading of the
+attempts on its coverage targets the cases U1 to U5. Each finding below is
 shown with its failing case, the fix now in the specification, and the
 bench run or flow step that covers it. Bench runs are named by their
 ``+test`` argument.
@@ -191,6 +192,60 @@ bench run or flow step that covers it. Bench runs are named by their
        output.
      - ``make check-tap-set``, ``make check-memtest-set``, the read
        multiplexer self-test of ``make checks-selftest``
+   * - U1
+     - The planted check holds a memory-test fault for the whole set, so a
+       slow-to-rise on a write-data bit fails the next read even where a
+       one-cycle delay would never show, and the wrapper credit models no
+       macro or write path.
+     - serious
+     - A transition fault is a one-cycle delay at each change of its pin,
+       in the credit replay of the clk cycles of a gate simulation of the
+       memory test and in the planted check alike. Only the pins that
+       the replay models are credited: those between ``rd_out`` and the
+       fail flag, and, with each macro replayed as a memory, those that
+       carry only the engine's write data into the macro. 30 draws a
+       level come from this class.
+     - ``make check-memtest-set``, ``make check-planted`` (run 22: 60 of 60
+       delay draws confirmed)
+   * - U2
+     - Observe points behind the ring hub's synchronizers and the pin
+       registers see a constant, because those sources hold their value
+       over both frames, and gain no transition fault.
+     - serious
+     - Control points, not observe points: in ``test_mode`` a scan
+       register that inverts at every capture pulse replaces the output of
+       three synchronizers. The undetected-fault table showed no group of
+       faults that launch but are not observed, so no observe point was
+       added.
+     - run 22, the table before and after, with the gain on the faults of
+       the netlist without the control points
+   * - U3
+     - Launch from the shift edge reaches only the slow-to-fall faults of
+       the SE pins, so 79.87% would become at most 82.1%.
+     - budgets
+     - Not attempted. The SE pins and the scan enable tree keep about
+       40,700 transition faults that launch on capture cannot test, listed
+       as the limit of the transition figure.
+     - run 22, attempt not made
+   * - U4
+     - A pipelined scan enable breaks every existing set, because the
+       capture procedure lowers ``scan_en`` without a clock pulse and the
+       ring sets pulse ``ring_clk`` alone.
+     - serious
+     - Not attempted, for the reason of U3. The four modes and the seven
+       sets stay as they are.
+     - run 22, attempt not made
+   * - U5
+     - Inputs free to change between launch and capture would include the
+       resets, which in ``test_mode`` drive flop resets directly on a race
+       that no mode times.
+     - serious
+     - Only ``pix*``, ``evt_ready`` and, in the ring sets, ``ring_in_*``
+       change, within their capture budgets. The ATPG refuses a reset,
+       clock, ``test_mode``, ``scan_en``, ``trst_n`` or held port as a
+       changing input.
+     - the ATPG's known-answer tests, ``make check-patterns``,
+       ``make check-planted``
    * - N1
      - The ``cells`` setting of twice the estimate relaxes the size bar.
      - not adopted

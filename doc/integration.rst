@@ -220,7 +220,7 @@ each file's size and sha256. The files are not kept in the repository.
 =====  ==============  ==========================================  ===============================
 Order  Set             Clocks                                      Tests
 =====  ==============  ==========================================  ===============================
-1      ``tap``         ``tck`` 20 ns, four ``clk`` pulses           TAP, IR capture, IDCODE, BYPASS,
+1      ``tap``         ``tck`` 20 ns, four ``clk`` pulses          TAP, IR capture, IDCODE, BYPASS,
                                                                    memory-test status
 2      ``flush``       shift only                                  chains (chain test)
 3      ``stuck_clk``   one ``clk`` pulse                           stuck-at, ``clk`` domain
@@ -251,13 +251,40 @@ pulsed in each, because ``ring_clk`` is asynchronous to ``clk``:
 - Transition patterns launch on the first pulse and capture on the second
   (launch on capture). Outputs are not strobed in them.
 - The inputs other than the clocks and ``scan_in`` take the pattern's
-  values in the settle cycle and hold them through the pulses, so no input
-  launches a transition.
+  values in the settle cycle and hold them through the pulses, except the
+  changing inputs of the transition sets below.
 - A crossing is tested by the stuck-at patterns of the capturing domain,
   from the value loaded into the launching domain's flop.
 
 During load and unload the inputs hold ``rst_n`` and ``ring_rst_n`` at 1 and
 every data input at 0.
+
+In a transition pattern the pixel streams (``pix*_tdata``, ``pix*_tuser``,
+``pix*_tvalid``, ``pix*_tlast``) and ``evt_ready`` take a second value
+between the launch and the capture pulse of ``clk``, and ``ring_in_data``
+and ``ring_in_valid`` between the two pulses of ``ring_clk``. The second
+value must not reach the port registers before their launch edge, and must
+settle within the input budget of the capture constraints, which counts
+from the mean clock arrival at the port registers. On the finals that
+arrival is 283 to 457 ps after the ``clk`` pin (FF to SS) and 131 to 212 ps
+after the ``ring_clk`` pin, so the tester moves the inputs at these times
+after the launch edge at the pin and holds them through the capture pulse
+and the settle cycle after it:
+
+===============  ============  ==========  ================  =========================
+Inputs           Clock         Budget      Move after the    Window at the pin
+                                           launch edge       (SS arrival to FF budget)
+===============  ============  ==========  ================  =========================
+``pix*``         ``clk``       470 ps      560 ps            457 to 753 ps
+``evt_ready``    ``clk``       380 ps      560 ps            457 to 663 ps
+``ring_in_*``    ``ring_clk``  2.0 ns      1.0 ns            212 ps to 2.13 ns
+===============  ============  ==========  ================  =========================
+
+The resets, ``test_mode``, ``scan_en``, ``trst_n`` and every other input
+keep the value of the settle cycle. In the STIL sets the changing ports form
+the groups ``_change_clk`` and ``_change_ring``, set in the launch vector of
+``launch_capture_clk`` and ``launch_capture_ring_clk`` with the tables
+``launch_clk_change`` and ``launch_ring_change``.
 
 ATPG constraints
 ^^^^^^^^^^^^^^^^
@@ -276,6 +303,9 @@ Pin or register                Value                  Reason
                                                       paths
 ``bist_en`` (partition alone)  0                      case analysis in the partition's capture
 =============================  =====================  =========================================
+
+The chip's file also names the changing inputs above (``change``), each
+with the clock of its budget.
 
 The TAP flops and the synchronizers are not scanned. Their state after a
 load is what a simulation of the load gives with the scan data unknown, and
@@ -298,8 +328,11 @@ DS     detected by a scan set, in the set and pattern given
 DC     detected by the chain test (flush), by simulation or by a rule of
        the coverage report
 DT     detected by the TAP set, in a fault simulation on the TAP's netlist
-DM     detected by the memory test, in a March C- fault simulation of each
-       wrapper
+DM     detected by the memory test: stuck-at faults in a March C- fault
+       simulation of each wrapper's compare, and stuck-at and transition
+       faults in a replay of the clk cycles of a gate simulation of the
+       memory test, with each macro as a memory and a one-cycle delay at
+       each change of the pin
 RE     proven undetectable with ``test_mode``, ``scan_en``, ``trst_n`` and
        the resets free
 TI     on a tie cell's net, stuck at the tie value

@@ -38,6 +38,8 @@ Run    What                                  Stage        WNS (ps)    TNS (ps)  
 20     Release 1.1, top, clean build         sign-off     +40.3       0         +11.6 ps  0          0      18,474 cells, 2,702 um2
 21     partition, read_word kept (dev19)     sign-off     +39.9       0         +8.0 ps   0          0      23,433 cells, 3,304 um2, record failed
 21     top, read_word kept (dev19)           sign-off     +43.3       0         +10.9 ps  0          0      18,647 cells, 2,726 um2, levels failed
+22     top on placed partition (2c6ceee)     placement    +12.9       0         --        --         --     16,628 cells with taps
+22     top with control points, placed       placement    +11.7       0         --        --         --     16,555 cells with taps
 =====  ====================================  ===========  ==========  ========  ========  =========  =====  =====================
 
 Timing is at SS with 5% OCV and 28 ps of setup uncertainty, with ideal

@@ -83,30 +83,30 @@ The production test program (the integration note, Test section) has
 seven sets: the TAP set, the chain flush, stuck-at and launch-on-capture
 transition patterns for `clk` and for `ring_clk`, and March C- from the
 TAP. `make checks` writes them as STIL from the final netlists, grades
-every fault and checks the patterns in its own gate simulation and with
-planted faults. It is not part of a release yet: the next development run
-builds the RTL of the wrappers' last change (runs/21), and Release 1.2
-follows from it.
+every fault with the TAP set's and the memory test's credit, and checks
+the patterns in its own gate simulation and with planted faults. It is not
+part of a release yet: the last development finals (runs/21) predate the
+wrappers' last change and the control points, so the figures below are
+measured on placed netlists of the present RTL (runs/22), and Release 1.2
+follows from the next development run.
 
-| Figure | Measured | Target | Run |
+| Figure | Placed, runs/22 | Last finals, runs/21 | Target |
 |---|---|---|---|
-| stuck-at test coverage, chip | 96.62% | 98% | runs/21 |
-| stuck-at, each partition copy | 96.42% | 98% | runs/21 |
-| stuck-at, top's own logic | 97.65% | 98% | runs/21 |
-| transition test coverage on `clk`, chip, with chain test | 79.87% | 85% | runs/21 |
-| transition, without chain test | 67.89% | -- | runs/21 |
-| planted faults confirmed | 1,250 of 1,250 | all | runs/21 |
+| stuck-at test coverage, chip | 98.63% | 96.62% | 98% |
+| stuck-at, each partition copy | 98.65% | 96.42% | 98% |
+| stuck-at, top's own logic | 98.53% | 97.65% | 98% |
+| transition test coverage on `clk`, chip, with chain test | 85.27% | 79.87% | 85% |
+| transition, without chain test | 75.67% | 67.89% | -- |
+| planted faults confirmed | 1,310 of 1,310 | 1,250 of 1,250 | all |
 
-The figures are those of the development build of runs/21 (`dev19`), with
-the TAP set's and the memory test's credit, from `make checks` in 34
-minutes: 9,849 stuck-at and 11,272 transition patterns, every one passing
-in the gate simulation. Both coverage targets are missed and stand in
-`signoff/pending`. The stuck-at figures above are measured on netlists built before the last
-wrapper change, which makes the BIST multiplexers in front of each macro
-observable in scan; an ATPG run on the placed netlists of that change
-gives 97.06% for the chip before any TAP or memory-test credit (runs/21). The transition target is limited by faults that
-launch-on-capture cannot reach with `scan_en` and the inputs held: the
-SE pins alone carry about 4.4% of the transition faults.
+runs/22 reached these with control points at three synchronizers, inputs
+that change between the launch and capture pulses, and transition and
+write-data credit from the at-speed memory test, each measured on its own
+in that record. The transition target is met by 0.27 points on placed
+netlists. Both targets stay in `signoff/pending` until `make checks` meets
+them on final netlists. The transition figure is limited by the SE pins
+and the scan enable tree, about 5.4% of the transition faults, which launch
+on capture cannot test.
 
 ## Release 1.1
 
@@ -264,7 +264,8 @@ with z3 4.13. The ASAP7 platform of OpenROAD-flow-scripts is read in place from
 | `make part-eco`, `make top-eco` | the routed ECO of one level on its extracted database |
 | `make check-floorplan` | holds both placed databases to the floorplan and scan targets |
 | `make checks` | the own checks on the final databases (scan flush and capture, memory test, reset, flat timing, skew, cells, chains, well taps, and the production test: TAP set, memory test, ATPG, coverage targets, pattern simulation, planted faults) |
-| `make checks-selftest` | each own check on a bad input, where it must fail |
+| `make checks-selftest` | each own check on a bad input, where it must fail (after `make checks`, whose ATPG output two of them read) |
+| `make check-tap-sim`, `make check-tap-sim-selftest` | the TAP set in Icarus on the netlists (about 25 minutes), and the same with `tdo` inverted |
 | `make signoff` | both levels to GDS, the sign-off command on each (also with the memory test as the power workload) and the own checks, with independent steps side by side (`SIGNOFF_JOBS`, default 4) |
 | `make handoff` | the hand-off views of both levels from the final databases and the seven test pattern sets of `make checks` into `build/handoff/`, with `manifest.txt` (size and sha256 of each file) |
 | `make doc-chains`, `make doc-pictures` | the chain table of the integration note and the README's pictures, from the final databases |
