@@ -230,7 +230,7 @@ did (runs/16).
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog: `common/` wrappers (SRAMs, clock gate, synchronizers, memory-test engine), `part/`, `top/` |
+| `rtl/` | SystemVerilog: `common/` wrappers (SRAMs, clock gate, synchronizers, test control points, memory-test engine), `part/`, `top/` |
 | `macros/` | behavioural models of the three SRAM macros |
 | `model/`, `tb/` | reference model and the self-checking top-level bench |
 | `constraints/` | SDC per level and mode, and the flow's own SDC per level |
