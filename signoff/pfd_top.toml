@@ -83,6 +83,12 @@ from = ["rst_n", "ring_rst_n", "trst_n"]
 reason = "in test_mode the reset pins bypass the synchronizers and reach the registers directly; the tester changes them only between capture cycles"
 
 [[crossing]]
+scheme = "other"
+modes = ["capture"]
+from = ["u_ring_hub.hold_addr_reg", "u_ring_hub.hold_bad_reg", "u_ring_hub.hold_wdata_reg", "u_ring_hub.reply_write_reg", "u_ring_hub.done_rdata_reg", "u_ring_hub.done_error_reg"]
+reason = "in test_mode the control points replace the synchronized request and acknowledge with scan registers, so the held access fields and the answer are scan data; each capture pulses clk or ring_clk alone, so the launching side never changes them under the capturing side"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 reason = "rst_n and ring_rst_n are released through the two-flop reset synchronizers u_rst_sync and u_ring_rst_sync, and reach only synchronizer chains otherwise"
