@@ -90,7 +90,8 @@
       "+test=resets",
       "+test=sweep",
       "+test=memfault +stuck_macro=u_thr_ram,u_part2:u_region_ram,u_part1:g_bank5.u_thumb_ram5 +stuck_bit=17 +stuck_value=0",
-      "+test=testmode"
+      "+test=testmode",
+      "+test=memfault +stuck_macro=_ram +stuck_bit=42 +stuck_value=1"
     ],
     "timescale": "1ns/1ps"
   },

@@ -216,9 +216,12 @@ bench run or flow step that covers it. Bench runs are named by their
        register that inverts at every capture pulse replaces the output of
        three synchronizers. The undetected-fault table showed no group of
        faults that launch but are not observed, so no observe point was
-       added.
+       added. In capture mode the ring hub's held fields then load on a
+       scan register, not on a synchronizer, and the top's sign-off
+       configuration lists them as scan data there.
      - run 22, the table before and after, with the gain on the faults of
-       the netlist without the control points
+       the netlist without the control points; the top bench's
+       ``+test=testmode`` run; the top's ``crossings`` check (run 23)
    * - U3
      - Launch from the shift edge reaches only the slow-to-fall faults of
        the SE pins, so 79.87% would become at most 82.1%.

@@ -40,6 +40,8 @@ Run    What                                  Stage        WNS (ps)    TNS (ps)  
 21     top, read_word kept (dev19)           sign-off     +43.3       0         +10.9 ps  0          0      18,647 cells, 2,726 um2, levels failed
 22     top on placed partition (2c6ceee)     placement    +12.9       0         --        --         --     16,628 cells with taps
 22     top with control points, placed       placement    +11.7       0         --        --         --     16,555 cells with taps
+23     partition, final RTL                  signed off   +42.5       0         +8.5 ps   0          0      22,739 cells, 3,221 um2
+23     top, final RTL                        sign-off     +47.3       0         +10.9 ps  0          0      18,690 cells, 2,721 um2, crossings
 =====  ====================================  ===========  ==========  ========  ========  =========  =====  =====================
 
 Timing is at SS with 5% OCV and 28 ps of setup uncertainty, with ideal

@@ -1,28 +1,28 @@
 name,figure,value
 pfd_part,bench_cycles_per_tile,64
-pfd_part,cell_area_um2,3367.72
+pfd_part,cell_area_um2,3220.74
 pfd_part,core_area_um2,18174.8
 pfd_part,die_area_um2,18289.2
 pfd_part,excepted_endpoints,0
 pfd_part,exceptions,12
-pfd_part,hold_slack_ns,0.008576
+pfd_part,hold_slack_ns,0.008523
 pfd_part,period_ns,0.941
-pfd_part,power_mw,55.7742
-pfd_part,setup_slack_ns,0.04251
-pfd_part,synth_cells,20280
-pfd_part,timed_endpoints,32185
-pfd_part,wire_length_um,185224
+pfd_part,power_mw,55.7259
+pfd_part,setup_slack_ns,0.042544
+pfd_part,synth_cells,18954
+pfd_part,timed_endpoints,32189
+pfd_part,wire_length_um,172941
 pfd_top,bench_cycles_per_tile,64
-pfd_top,cell_area_um2,2702.48
+pfd_top,cell_area_um2,2721.12
 pfd_top,core_area_um2,102753
 pfd_top,die_area_um2,104598
 pfd_top,excepted_endpoints,2266
 pfd_top,exceptions,71
-pfd_top,hold_slack_ns,0.011639
+pfd_top,hold_slack_ns,0.010902
 pfd_top,max_delays_ns,29.941
 pfd_top,period_ns,0.941
-pfd_top,power_mw,247.178
-pfd_top,setup_slack_ns,0.040318
-pfd_top,synth_cells,14645
-pfd_top,timed_endpoints,28747
-pfd_top,wire_length_um,217106
+pfd_top,power_mw,246.978
+pfd_top,setup_slack_ns,0.047308
+pfd_top,synth_cells,14765
+pfd_top,timed_endpoints,28771
+pfd_top,wire_length_um,216957

@@ -42,6 +42,22 @@ checks, every one passes but scan wiring (4.33% against 3%), which also
 stands in `signoff/pending` with its cause. Release 1.0 (`81ea6d4`) stays
 named below with its figures.
 
+**Release 1.2 is not made yet.** The present RTL, with the SRAM
+wrappers' last change and the test control points, was built once to
+sign-off in a development run made the release way (runs/23). Every timing
+target of Release 1.1 held (top setup +47.3 ps and flat setup +38.9 ps at
+SS), the partition passed, and both coverage targets of the production
+test were met on the final netlists. The top's `crossings` check failed in
+capture mode on the crossings that the control points take over, which
+needed an entry in the sign-off configuration, so Release 1.2 is a
+fresh-clone run of the changed commit. `runs/signoff.csv` holds this
+run's figures. The figures in the targets table below stay Release 1.1's.
+One bench mutant of the control points and one of the memory-test fail
+flags survived in that run; the top bench's test-mode run and a second
+memory-fault run, added after it, catch them. Six known survivors of the
+top's draw remain (runs/23), within the mutant bars and still owing a
+better test.
+
 **RTL freeze.** The RTL is frozen at the commit that defined the event log's
 slot reads (`Define the event log's slot reads for every source code`). Later
 RTL changes need a reason from a report, a review or a failing test.
@@ -85,28 +101,29 @@ transition patterns for `clk` and for `ring_clk`, and March C- from the
 TAP. `make checks` writes them as STIL from the final netlists, grades
 every fault with the TAP set's and the memory test's credit, and checks
 the patterns in its own gate simulation and with planted faults. It is not
-part of a release yet: the last development finals (runs/21) predate the
-wrappers' last change and the control points, so the figures below are
-measured on placed netlists of the present RTL (runs/22), and Release 1.2
-follows from the next development run.
+part of a release yet. The figures below are from the development run of
+the present RTL (runs/23), on its final netlists, where both targets are
+met.
 
-| Figure | Placed, runs/22 | Last finals, runs/21 | Target |
+| Figure | Finals, runs/23 | Placed, runs/22 | Target |
 |---|---|---|---|
-| stuck-at test coverage, chip | 98.63% | 96.62% | 98% |
-| stuck-at, each partition copy | 98.65% | 96.42% | 98% |
-| stuck-at, top's own logic | 98.53% | 97.65% | 98% |
-| transition test coverage on `clk`, chip, with chain test | 85.27% | 79.87% | 85% |
-| transition, without chain test | 75.67% | 67.89% | -- |
-| planted faults confirmed | 1,310 of 1,310 | 1,250 of 1,250 | all |
+| stuck-at test coverage, chip | 98.64% | 98.63% | 98% |
+| stuck-at, each partition copy | 98.66% | 98.65% | 98% |
+| stuck-at, top's own logic | 98.53% | 98.53% | 98% |
+| transition test coverage on `clk`, chip, with chain test | 85.84% | 85.27% | 85% |
+| transition, without chain test | 73.61% | 75.67% | -- |
+| planted faults confirmed | 1,310 of 1,310 | 1,310 of 1,310 | all |
 
-runs/22 reached these with control points at three synchronizers, inputs
-that change between the launch and capture pulses, and transition and
-write-data credit from the at-speed memory test, each measured on its own
-in that record. The transition target is met by 0.27 points on placed
-netlists. Both targets stay in `signoff/pending` until `make checks` meets
-them on final netlists. The transition figure is limited by the SE pins
-and the scan enable tree, about 5.4% of the transition faults, which launch
-on capture cannot test.
+Every pattern of the seven sets passes in the gate simulation, and the TAP
+set passes in Icarus on the final netlists (`make check-tap-sim`, 6,799
+vectors, no mismatch). The figures rest on control points at three
+synchronizers, inputs that change between the launch and capture pulses,
+and transition and write-data credit from the at-speed memory test
+(runs/22). The memory-test credits assume a fault-free engine, macro model
+and status path, each local to its wrapper. The transition figure is
+limited by the SE pins and the scan enable tree, about 5.4% of the
+transition faults, which launch on capture cannot test; launch from the
+shift edge was not attempted.
 
 ## Release 1.1
 
