@@ -301,8 +301,9 @@ the new run on a copy of the RTL with ``value`` stuck     fails: "answered 0 of 
 at 1 in ``u_ack_control``                                 ring_clk edges and 0 of 4 on odd ones"
 ========================================================  ============================================
 
-The bench change landed after this run, so the run's own sign-off and the
-record's bench figures before ``2260699`` are of nine runs.
+The bench change landed after this run. The run's own sign-off used the
+nine runs of ``09df71a``, the top's ``--record`` run the ten of
+``2260699``, and the eleventh run below came after both.
 
 Bench mutants of the top
 ------------------------
