@@ -42,6 +42,8 @@ Run    What                                  Stage        WNS (ps)    TNS (ps)  
 22     top with control points, placed       placement    +11.7       0         --        --         --     16,555 cells with taps
 23     partition, final RTL                  signed off   +42.5       0         +8.5 ps   0          0      22,739 cells, 3,221 um2
 23     top, final RTL                        sign-off     +47.3       0         +10.9 ps  0          0      18,690 cells, 2,721 um2, crossings
+24     Release 1.2, partition, clean build   signed off   +42.5       0         +8.5 ps   0          0      22,739 cells, 3,221 um2
+24     Release 1.2, top, clean build         sign-off     +47.3       0         +10.9 ps  0          0      18,690 cells, 2,721 um2, OPEN on wells
 =====  ====================================  ===========  ==========  ========  ========  =========  =====  =====================
 
 Timing is at SS with 5% OCV and 28 ps of setup uncertainty, with ideal

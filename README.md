@@ -20,78 +20,70 @@ on the west edge, event port and ring on the east, test on the south.
 The routed partition: eight thumbnail banks in facing pairs on the north
 edge, the region SRAM at the east end, ports on the south edge. Both pictures
 are written from the final databases without the power grid (`make
-doc-pictures`), here those of the Release 1.1 run (runs/20).
+doc-pictures`), here those of the Release 1.2 run (runs/24).
 
-**Release 1.1 is not signed off.** It is the commit `03432fa` ("README
-pictures written again by make doc-pictures from runs/19's development top
-and runs/17's partition"), built by one `make signoff` from a fresh clone
-with an empty build folder (runs/20): both levels from synthesis to GDS,
-ECOs included, the sign-off command on each and the project's own checks,
-in 4 h 19 min, with nothing stopped or run again. The clone sat beside the
-locked files, so the command's lock check ran in the release run itself
-and passed at both levels. The partition's verdict is SIGNOFF PASS, with
-29 checks passed. The top's verdict is SIGNOFF OPEN, with 30 checks passed
-and timing clean in every mode and corner. Its one open item is the
-command's well check, which reports n-wells inside the partitions that it
-states it traces only to their pins. That is a fault of the command and
-stands in `signoff/pending` as `tool:`. The project's own well-tap check
-(`make check-well-taps`) stands in for it: it finds every n-well of the
-merged top GDS (3,210) and of the partition's GDS (487) touching a tap,
-and it fails when the taps of one n-well are removed. Of the project's own
-checks, every one passes but scan wiring (4.33% against 3%), which also
-stands in `signoff/pending` with its cause. Release 1.0 (`81ea6d4`) stays
-named below with its figures.
-
-**Release 1.2 is not made yet.** The present RTL, with the SRAM
-wrappers' last change and the test control points, was built once to
-sign-off in a development run made the release way (runs/23). Every timing
-target of Release 1.1 held (top setup +47.3 ps and flat setup +38.9 ps at
-SS), the partition passed, and both coverage targets of the production
-test were met on the final netlists. The top's `crossings` check failed in
-capture mode on the crossings that the control points take over, which
-needed an entry in the sign-off configuration, so Release 1.2 is a
-fresh-clone run of the changed commit. `runs/signoff.csv` holds this
-run's figures. The figures in the targets table below stay Release 1.1's.
-One bench mutant of the control points and one of the memory-test fail
-flags survived in that run; the top bench's test-mode run and a second
-memory-fault run, added after it, catch them. Six known survivors of the
-top's draw remain (runs/23), within the mutant bars and still owing a
-better test.
+**Release 1.2 is not signed off.** It is the commit `ff7e523` ("Run record
+23: which bench runs each sign-off of the run used"), built by one `make
+signoff SIGNOFF_JOBS=4 THREADS=4 ROUTE_THREADS=8` from a fresh clone with an
+empty build folder (runs/24): both levels from synthesis to GDS, ECOs
+included, the sign-off command on each level at the all-channel and the
+memory-test load, and the project's own checks, with the production test, in
+4 h 29 min, with nothing stopped or run again. The clone sat beside the locked
+files and `--record` was not used, so the command's lock and record checks ran
+in the release run itself and passed at both levels. The partition's verdict
+is SIGNOFF PASS, with 29 checks passed. The top's verdict is SIGNOFF
+OPEN, with 30 checks passed and timing clean in every mode and corner.
+Its one open item is the command's well check, which reports n-wells inside
+the partitions that it states it traces only to their pins. That is a fault
+of the command and stands in `signoff/pending` as `tool:`. The project's own
+well-tap check (`make check-well-taps`) stands in for it: it finds every
+n-well of the merged top GDS (3,210) and of the partition's GDS (487)
+touching a tap, and it fails when the taps of one n-well are removed. Of the
+project's own checks every one passes but scan wiring (4.43% against 3%),
+which also stands in `signoff/pending` with its cause. The production test
+meets both coverage targets on the final netlists. The commit that adds
+the release record (runs/24) changes only run records, documents and the
+two pictures, which `make doc-pictures` wrote from the release databases.
+Release 1.1 (`03432fa`) and Release 1.0 (`81ea6d4`) stay named below with
+their figures.
 
 **RTL freeze.** The RTL is frozen at the commit that defined the event log's
 slot reads (`Define the event log's slot reads for every source code`). Later
 RTL changes need a reason from a report, a review or a failing test.
 runs/18 changed the top's RTL at the three paths that set its setup
-margin, with the benches and the model unchanged.
+margin, and runs/21 and runs/22 the SRAM wrappers and three synchronizers
+for the production test, each with the benches and the model unchanged.
 
 ## Targets
 
-Figures are from the Release 1.1 run (runs/20), measured by the sign-off
+Figures are from the Release 1.2 run (runs/24), measured by the sign-off
 command or by `make checks` on its final databases. Every one equals the
-figure of the development runs that it rebuilt (runs/17's partition,
-runs/19's top).
+figure of the development run that it rebuilt (runs/23), whose databases it
+reproduced byte for byte.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock at SS, 5% OCV, 28 ps uncertainty | 941 ps | partition +42.5 ps setup, +8.6 ps hold at FF; top +40.3 ps setup, +12.0 ps hold at FF, shift +11.6 ps (sign-off, extracted); flat across the hierarchy +31.0 ps setup at SS, +8.6 ps hold at FF, shift +9.0 ps | runs/20, `make check-flat-timing` |
-| All four modes timed clean | every mode and corner | both levels pass setup and hold in func, shift, capture and bist at SS, TT and FF, and so does flat timing | runs/20 |
+| Clock at SS, 5% OCV, 28 ps uncertainty | 941 ps | partition +42.5 ps setup, +8.5 ps hold at FF; top +47.3 ps setup, +11.8 ps hold at FF, shift +10.9 ps at SS (sign-off, extracted); flat across the hierarchy +38.9 ps setup at SS, +8.5 ps hold at FF, shift +8.8 ps | runs/24, `make check-flat-timing` |
+| All four modes timed clean | every mode and corner | both levels pass setup and hold in func, shift, capture and bist at SS, TT and FF, and so does flat timing | runs/24 |
 | Throughput | at most 64 cycles a tile | 64.00 | bench `+test=workload` |
-| Partition size | about 24,000 cells | 20,280 synthesized (`CHANNELS` = 32), 24,213 routed | runs/20 |
-| Top size | about 13,000 cells | 14,645 synthesized, 18,474 routed | runs/20 |
-| Outline (goal set at RTL freeze) | partition 18,300 um2, top 104,600 um2 | 18,289 um2, 104,598 um2 | runs/20 |
-| SLVT share | at most 25% of cells | partition 2.00%, top 1.44%, hierarchy 1.91%; none on flops or clock cells | `make check-slvt` |
-| Hold buffers | under 10% of cell area | partition 2.38%, top 2.97%, hierarchy 2.48% | `make check-hold-buffers` |
-| Partition utilization | 54% at the floorplan | 53.9% (57.6% final) | `make check-utilization` |
-| clk skew across the hierarchy | 100 ps | 49.4 ps SS, 47.9 ps TT, 46.4 ps FF (flat, final netlists and parasitics); sign-off's figure for the top 91.2 ps | `make check-skew`, runs/20 |
-| Top port skew | sign-off, 47.05 ps at SS | 20.3 ps | runs/20 |
-| Clock-pin slew | sign-off, 60 ps at TT | partition 28.6 ps, top 22.3 ps | runs/20 |
-| Scan chains | 40, longest at most 2% over the mean | 40 chains of 436-437 (+0.02%), 48 lockup latches; flush passes on the final netlists | `make check-chains`, `make check-scan-flush` |
-| Scan capture | at speed, every bit against the pre-layout netlist | passes at both levels in 4 patterns: 14,336 and 69,908 chain bits, 1,308 and 1,044 primary-output bits; thumbnail merge seen in all 40 banks, 39 of 39 observe registers toggled | `make check-scan-capture` |
-| Scan wiring | under 3% of signal wire length | not met: 4.33% across the hierarchy (partition 3.84%, top 5.99%, routed) | `make check-scan-wirelength`, runs/10, runs/20 |
-| Static IR drop | 3% a rail (0.5% partition, 2.5% top) | all-channel workload: partition 0.224% VDD, 0.180% VSS; top 1.17% VDD, 1.20% VSS; sum 1.39% VDD, 1.38% VSS. Memory test (each partition at its own 56.18 mW): partition 0.224%, 0.183%; top 1.18%, 1.21%; sum 1.40%, 1.39% | runs/20 |
+| Partition size | about 24,000 cells | 18,954 synthesized (`CHANNELS` = 32), 22,739 routed | runs/24 |
+| Top size | about 13,000 cells | 14,765 synthesized, 18,690 routed | runs/24 |
+| Outline (goal set at RTL freeze) | partition 18,300 um2, top 104,600 um2 | 18,289 um2, 104,598 um2 | runs/24 |
+| SLVT share | at most 25% of cells | partition 1.64%, top 1.13%, hierarchy 1.55%; none on flops or clock cells | `make check-slvt` |
+| Hold buffers | under 10% of cell area | partition 2.53%, top 3.07%, hierarchy 2.62% | `make check-hold-buffers` |
+| Partition utilization | 54% at the floorplan | 53.2% (56.8% final) | `make check-utilization` |
+| clk skew across the hierarchy | 100 ps | 43.4 ps SS, 40.4 ps TT, 39.1 ps FF (flat, final netlists and parasitics); sign-off's figure for the top 83.5 ps | `make check-skew`, runs/24 |
+| Top port skew | sign-off, 47.05 ps at SS | 13.0 ps | runs/24 |
+| Clock-pin slew | sign-off, 60 ps at TT | partition 27.9 ps, top 19.0 ps | runs/24 |
+| Scan chains | 40, longest at most 2% over the mean | 40 chains of 437 flops, 48 lockup latches; flush passes on the final netlists | `make check-chains`, `make check-scan-flush` |
+| Scan capture | at speed, every bit against the pre-layout netlist | passes at both levels in 4 patterns, 69,920 top chain bits; 34 of the top's 87 compared output bits seen at both values | `make check-scan-capture` |
+| Scan wiring | under 3% of signal wire length | not met: 4.43% across the hierarchy (partition 3.88%, top 6.18%, routed) | `make check-scan-wirelength`, runs/10, runs/24 |
+| Static IR drop | 3% a rail (0.5% partition, 2.5% top) | all-channel workload: partition 0.186% VDD, 0.182% VSS; top 1.169% VDD, 1.197% VSS; sum 1.36% VDD, 1.38% VSS. Memory test: partition 0.190%, 0.186%; top 1.181%, 1.210%; sum 1.37%, 1.40% | runs/24 |
 | Wells | every n-well tapped | 487 of 487 in the partition, 3,210 of 3,210 in the merged top | `make check-well-taps` |
 | March C- on every macro, TAP-driven | pass on the final netlist | passes on all 39 macros in gate simulation of the final netlists, and fails as it must with stuck bits | `make check-bist-sim` |
-| Bench mutants | 85% of 30, 70% of 20 in control | partition 100% and 85%; top 96.7% and 80% | runs/20 |
+| Bench mutants | 85% of 30, 70% of 20 in control | partition 100% and 85%; top 93.3% and 80% | runs/24 |
+| Stuck-at test coverage | 98%, chip and each level | chip 98.64%, each partition copy 98.66%, top 98.53% | `make check-test-coverage`, runs/24 |
+| Transition test coverage on `clk` | 85%, chip | 85.84% (73.61% without the chain test's credit) | `make check-test-coverage`, runs/24 |
 
 ## Production test
 
@@ -100,18 +92,18 @@ seven sets: the TAP set, the chain flush, stuck-at and launch-on-capture
 transition patterns for `clk` and for `ring_clk`, and March C- from the
 TAP. `make checks` writes them as STIL from the final netlists, grades
 every fault with the TAP set's and the memory test's credit, and checks
-the patterns in its own gate simulation and with planted faults. It is not
-part of a release yet. The figures below are from the development run of
-the present RTL (runs/23), on its final netlists, where both targets are
-met.
+the patterns in its own gate simulation and with planted faults. The
+figures below are from the Release 1.2 run (runs/24), on its final
+netlists.
 
-| Figure | Finals, runs/23 | Placed, runs/22 | Target |
+| Figure | Release 1.2, runs/24 | Placed, runs/22 | Target |
 |---|---|---|---|
 | stuck-at test coverage, chip | 98.64% | 98.63% | 98% |
 | stuck-at, each partition copy | 98.66% | 98.65% | 98% |
 | stuck-at, top's own logic | 98.53% | 98.53% | 98% |
 | transition test coverage on `clk`, chip, with chain test | 85.84% | 85.27% | 85% |
 | transition, without chain test | 73.61% | 75.67% | -- |
+| patterns (stuck-at `clk`, stuck-at `ring_clk`, transition `clk`, transition `ring_clk`) | 10,028, 148, 11,373, 254 | 10,067, 144, 11,502, 273 | -- |
 | planted faults confirmed | 1,310 of 1,310 | 1,310 of 1,310 | all |
 
 Every pattern of the seven sets passes in the gate simulation, and the TAP
@@ -122,17 +114,101 @@ and transition and write-data credit from the at-speed memory test
 (runs/22). The memory-test credits assume a fault-free engine, macro model
 and status path, each local to its wrapper. The transition figure is
 limited by the SE pins and the scan enable tree, about 5.4% of the
-transition faults, which launch on capture cannot test; launch from the
-shift edge was not attempted.
+transition faults, which launch on capture cannot test. Launch from the
+shift edge was not attempted, and it could reach only the slow-to-fall
+half of the SE faults.
+
+## Release 1.2
+
+Release 1.2 adds the production test program to Release 1.1 and meets both
+of its coverage targets on the final netlists. Three groups of faults that
+nothing could reach were fixed in the SRAM wrappers (runs/21): the sticky
+fail flag compares the test-mode multiplexer's output, which is kept
+through synthesis, and the observe register has no reset and keeps the
+macro's inputs. Control points at the ring hub's request and acknowledge
+and at the memory-test start replace the synchronizers' outputs in
+`test_mode`, so launch on capture can launch there (runs/22). The top
+bench gained a test-mode run that checks the control points at the ports,
+and a memory-fault run over all 39 macros.
+
+| Run | Verdict |
+|---|---|
+| `pfd_part`, all-channel workload | SIGNOFF PASS, 29 checks passed |
+| `pfd_part`, memory test (`power`, `ir`, `lvs`) | 3 of 3 passed |
+| `pfd_top`, all-channel workload | SIGNOFF OPEN, 30 checks passed, open `lvs` (wells, `tool:`) |
+| `pfd_top`, memory test (`power`, `ir`) | 2 of 2 passed |
+| own checks (`make checks`) | all pass but scan wiring, 4.43% |
+| check self-tests (`make checks-selftest`, release databases) | started, result lost with the machine (not known) |
+
+| Target | Release 1.1 (runs/20) | Release 1.2 (runs/24) |
+|---|---|---|
+| Partition verdict | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed |
+| Partition setup at SS, hold at FF (sign-off) | +42.5 ps, +8.6 ps | +42.5 ps, +8.5 ps |
+| Top verdict | SIGNOFF OPEN on the wells row alone, 30 passed | SIGNOFF OPEN on the wells row alone, 30 passed |
+| Top setup at SS, func, capture and bist (target +30 ps) | +40.3 ps | +47.3 ps |
+| Top hold at FF (func, capture, bist; shift) | +12.0 ps; shift +11.6 ps | +11.8 ps; shift +10.9 ps (at SS) |
+| Flat setup at SS, func, capture and bist (target +25 ps) | +31.0 ps | +38.9 ps |
+| Flat hold at FF (every mode) | +8.6 ps; shift +9.0 ps | +8.5 ps; shift +8.8 ps |
+| clk skew across the hierarchy (flat, SS, TT, FF) | 49.4, 47.9, 46.4 ps | 43.4, 40.4, 39.1 ps |
+| Top IR drop, worse rail (all-channel, memory test) | 1.20%, 1.21% | 1.20%, 1.21% |
+| Top power (all-channel) | 247.2 mW | 247.0 mW |
+| SLVT share, hold-buffer area (hierarchy) | 1.91%, 2.48% | 1.55%, 2.62% |
+| Cells, partition and top (routed) | 24,213, 18,474 | 22,739, 18,690 |
+| Stuck-at, chip; transition on `clk` | not graded | 98.64%; 85.84% |
+| Scan wiring (hierarchy) | 4.33% (listed miss) | 4.43% (partition 3.88%, top 6.18%; listed miss) |
+| Benches, mutants (top) | 96.7% and 80% | 93.3% and 80% |
+
+Every timing target of Release 1.1 is held. Four figures moved the wrong
+way, each within its limit: the top's worst hold (10.9 ps in shift at SS,
+against 11.6 ps in shift at FF), its hold at FF (11.8 against 12.0 ps),
+the flat hold (8.5 and 8.8 ps against 8.6 and 9.0) and the hold-buffer
+area (2.62% against 2.48%, from the partition, whose ECO added its hold
+buffers on a smaller, denser core). Scan wiring rose from 4.33% to 4.43%.
+
+Open items. Two rows stand in `signoff/pending`. `tb/pending` has no row:
+the project keeps no such file, so no bench test may fail, although the
+locked list would allow any.
+
+| Item | Figure | Cause |
+|---|---|---|
+| `pfd_top:lvs:wells` | 1,536 n-wells reported without a tap, all inside the partitions | a fault of the command, which states that it does not check inside a partition. `make check-well-taps` stands in |
+| `scan_wirelength` | 4.43% against 3% (partition 3.88%, top 6.18%) | the partition's flops lie about a micron apart along its chains, and the top's 40 chains run from the test pins on the south edge to the spine and back, which alone takes about 12 mm of the top's scan wire; three approaches missed it (runs/10) |
+
+Known weaknesses:
+
+- The memory-test credits of the production test assume a fault-free
+  engine, macro model and status path, each local to its wrapper.
+- The slow-to-rise faults of the SE pins and the scan enable tree cannot
+  be tested by launch on capture, and launch from the shift edge was not
+  attempted.
+- Five bench mutants of the top's draw survive (runs/24). Four are in the
+  partition's record FIFO, which never holds more than one record at the
+  top, so no port of the top can show them; only the partition's own bench,
+  which is locked, could. The fifth, in the memory-test controller, is made
+  redundant by the fixed March C- lengths. A sixth survivor of runs/23 is
+  caught by a test added after the release.
+- The scan capture check pulses only `clk`, and 53 of the top's 87
+  compared output bits keep one value in its four patterns.
+- Synthesis merges the registered reset copies into two flops, and the
+  ECO times the nets that it changes on estimated wires (runs/19); its
+  12 ps hold margin allows for that.
+
+`make handoff` builds the hand-off views of both levels from the release
+databases (GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF per corner
+and the SDC of each mode, 26 files) and the seven test pattern sets.
+runs/24 lists each with its size and sha256. The files are not committed.
 
 ## Release 1.1
 
-Release 1.1 takes back the top's setup margin of release 1.0 at the same
-clock. It was made by `make signoff SIGNOFF_JOBS=4 THREADS=4
-ROUTE_THREADS=8`, the thread counts of release 1.0, in a fresh clone of
-its commit whose build folder was empty, without `--record`, so the
-command's record check held every main figure to `runs/signoff.csv` (the
-development runs) and passed at both levels.
+Release 1.1 is the commit `03432fa` ("README pictures written again by
+make doc-pictures from runs/19's development top and runs/17's
+partition"). It is not signed off, for the same open well row. It takes
+back the top's setup margin of release 1.0 at the same clock. It was made
+by `make signoff SIGNOFF_JOBS=4 THREADS=4 ROUTE_THREADS=8`, the thread
+counts of release 1.0, in a fresh clone of its commit whose build folder
+was empty, in 4 h 19 min, without `--record`, so the command's record
+check held every main figure to `runs/signoff.csv` (the development runs)
+and passed at both levels (runs/20).
 
 | Run | Verdict |
 |---|---|
@@ -189,16 +265,14 @@ observe registers the late one (runs/20). The hold-buffer area is 0.10
 points higher, because the ECO's 12 ps hold margin added 135 hold buffers
 where 10 ps had added 41 (runs/19). Neither has had a fix tried.
 
-Open items. Two rows stand in `signoff/pending`. `tb/pending` has no row:
-the project keeps no such file, so no bench test may fail, although the
-locked list would allow any.
+Open items at Release 1.1. Two rows stood in `signoff/pending`:
 
 | Item | Figure | Cause |
 |---|---|---|
 | `pfd_top:lvs:wells` | 1,596 n-wells reported without a tap, all inside the partitions | a fault of the command, which states that it does not check inside a partition; tried again in the release run with `signoff` 1.6d, it reports the same 1,596. `make check-well-taps` stands in |
 | `scan_wirelength` | 4.33% against 3% (partition 3.84%, top 5.99%) | the partition's flops lie about a micron apart along its chains, and the top's 40 chains run from the test pins on the south edge to the spine and back, which alone takes about 12 mm of the top's scan wire; three approaches missed it (runs/10) |
 
-Known test weaknesses. The scan capture check pulses only `clk`, so
+Known test weaknesses at Release 1.1. The scan capture check pulses only `clk`, so
 `ring_clk` and `tck` logic is not exercised in capture, and in its four
 patterns 48 of the top's 87 compared output bits (54 in release 1.0) keep
 one value, so those outputs are compared but not seen to toggle. Other
