@@ -264,8 +264,8 @@ and the access ends in that cycle. ``host_req`` may stay high for the next
 access in the following cycle. The tile pipeline has priority on every
 memory, so an access can wait, but it is acknowledged within 128 cycles.
 While ``bist_en`` is high, or while ``rst_n`` is low, no access is
-acknowledged; an access pending when ``rst_n`` rises is performed
-afterwards.
+acknowledged; an access pending when ``rst_n`` rises or ``bist_en`` falls
+is performed afterwards and returns the data of that time.
 
 Reads of unmapped addresses return 0 and writes to them are ignored; both
 are acknowledged.
@@ -548,7 +548,9 @@ applied alone or together, in any order. While a reset is low no port of
 its domain accepts a transfer or shows a valid one (``pix{k}_tready``,
 ``evt_valid``, ``s_tready``, ``res_valid`` and ``host_ack`` low in
 ``clk``; ``ring_out_valid`` low and the ring input ignored in
-``ring_clk``). After ``rst_n`` the top takes no record for 128 cycles and
+``ring_clk``). ``pfd_part``'s ``s_tready``, ``res_valid`` and ``host_ack``
+are low from the first rising edge of ``clk`` that samples ``rst_n`` low or
+``bist_en`` high. After ``rst_n`` the top takes no record for 128 cycles and
 the partitions no beat for 256 cycles while the memories are cleared.
 
 The ring access crosses to ``clk`` over a four-phase request and

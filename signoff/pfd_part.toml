@@ -62,4 +62,4 @@ reason = "the RTL declares the scan ports with scan_out tied low, and the flow s
 top = "pfd_part_tb"
 files = ["macros/fakeram_256x64.sv", "macros/fakeram_256x128.sv", "model/pfd_model_pkg.sv", "tb/pfd_part_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=traffic", "+test=memory +stuck_macro=g_bank5.u_thumb_ram5 +stuck_bit=17 +stuck_value=0", "+test=capture"]
+plusargs = ["+test=traffic", "+test=memory +stuck_macro=g_bank5.u_thumb_ram5 +stuck_bit=17 +stuck_value=0", "+test=capture", "+test=reset"]

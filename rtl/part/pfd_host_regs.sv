@@ -5,6 +5,8 @@ module pfd_host_regs #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        hold,               // memory test: no access is served
+  input  logic        port_rst_n,         // rst_n and bist_en at the partition's pins, an edge ahead of rst_n and hold
+  input  logic        port_bist_en,
   input  logic        req,
   input  logic        we,
   input  logic [15:0] addr,
@@ -74,7 +76,7 @@ module pfd_host_regs #(
       ack   <= 1'b0;
       stale <= ack;
 
-      if (start) begin
+      if (start && port_rst_n && !port_bist_en) begin
         if (memory_access && !we) begin
           mem_req <= 1'b1;
         end else begin
@@ -87,9 +89,9 @@ module pfd_host_regs #(
         end
       end
 
-      // A memory test drops the read, and it is issued again once the test ends.
+      // A reset or memory test drops the read, and it is issued again once it ends.
       if (mem_req) begin
-        if (hold) begin
+        if (hold || !port_rst_n || port_bist_en) begin
           mem_req <= 1'b0;
         end else if (mem_ack) begin
           mem_req <= 1'b0;
@@ -105,7 +107,7 @@ module pfd_host_regs #(
     if (!rst_n) begin
       config_word    <= CONFIG_RESET;
       channel_enable <= CHANNEL_MASK;
-    end else if (start && we && local_access) begin
+    end else if (start && we && local_access && port_rst_n && !port_bist_en) begin
       if (addr[2:0] == 3'd1) begin
         config_word <= wdata[26:0];
       end

@@ -69,6 +69,12 @@ module pfd_part #(
 
   assign pipe_rst_n = rst_n_q & !bist_en_q;
 
+  // The stream, record and host ports close at the edge that first samples rst_n low or
+  // bist_en high, an edge before the registered copies reset the logic behind them, so
+  // those three units also take both inputs as they arrive. Each unit reads them inside
+  // its register process: Verilator does not update a continuous assignment from an input
+  // that a testbench class writes.
+
   // HOST REGISTERS
   logic [9:0]  cfg_edge_threshold;
   logic [7:0]  cfg_tolerance;
@@ -90,6 +96,8 @@ module pfd_part #(
     .clk                (clk),
     .rst_n              (rst_n_q),
     .hold               (bist_en_q),
+    .port_rst_n         (rst_n),
+    .port_bist_en       (bist_en),
     .req                (host_req_q),
     .we                 (host_we_q),
     .addr               (host_addr_q),
@@ -138,6 +146,8 @@ module pfd_part #(
     .s_tvalid        (s_tvalid),
     .s_tlast         (s_tlast),
     .s_tready        (s_tready),
+    .port_rst_n      (rst_n),
+    .port_bist_en    (bist_en),
     .accept          (accept),
     .edge_threshold  (cfg_edge_threshold),
     .head_valid      (head_valid),
@@ -225,6 +235,8 @@ module pfd_part #(
   ) u_record_fifo (
     .clk       (clk),
     .rst_n     (pipe_rst_n),
+    .port_rst_n   (rst_n),
+    .port_bist_en (bist_en),
     .push      (rec_valid),
     .push_data (rec_data),
     .out_valid (res_valid),

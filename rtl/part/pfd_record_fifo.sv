@@ -4,6 +4,8 @@ module pfd_record_fifo #(
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         port_rst_n,    // empties the output stage an edge ahead of rst_n
+  input  logic                         port_bist_en,
   input  logic                         push,
   input  logic [63:0]                  push_data,
   output logic                         out_valid,
@@ -51,18 +53,21 @@ module pfd_record_fifo #(
 
   // OUTPUT STAGE
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !port_rst_n || port_bist_en) begin
       out_valid <= 1'b0;
-      out_data  <= '0;
+    end else if (out_load) begin
+      out_valid <= !slots_empty | push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_data <= '0;
     end else if (out_load) begin
       if (!slots_empty) begin
-        out_valid <= 1'b1;
-        out_data  <= slot_head;
+        out_data <= slot_head;
       end else if (push) begin
-        out_valid <= 1'b1;
-        out_data  <= push_data;
-      end else begin
-        out_valid <= 1'b0;
+        out_data <= push_data;
       end
     end
   end

@@ -9,6 +9,8 @@ module pfd_tile_stager #(
   input  logic        s_tvalid,
   input  logic        s_tlast,
   output logic        s_tready,
+  input  logic        port_rst_n,       // rst_n and bist_en at the partition's pins, before their registers
+  input  logic        port_bist_en,
   input  logic        accept,
   output logic        beat_valid,       // a beat of a tile, not one flushed after a missing tlast
   output logic [5:0]  beat_position,
@@ -47,7 +49,7 @@ module pfd_tile_stager #(
       in_user  <= '0;
       in_last  <= 1'b0;
     end else begin
-      s_tready <= accept;
+      s_tready <= accept && port_rst_n && !port_bist_en;
       in_valid <= s_tvalid && s_tready;
       in_data  <= s_tdata;
       in_user  <= s_tuser;
