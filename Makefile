@@ -192,6 +192,9 @@ clean-top:
 # -j of each run), so results repeat, and at most 14 threads run at once. Each sign-off run and the
 # checks run even when another fails, and the target fails at the end if any did.
 SIGNOFF_JOBS ?= 4
+# SIGNOFF_FLAGS goes to the two full sign-off runs: SIGNOFF_FLAGS=--record writes their figures to
+# runs/signoff.csv, after a change that moves them, instead of comparing them with it.
+SIGNOFF_FLAGS ?=
 SIGNOFF_RC = $(addprefix $(BUILD)/signoff/,pfd_part.rc pfd_part_bist.rc pfd_top.rc pfd_top_bist.rc) $(BUILD)/checks.rc
 .PHONY: signoff views signoff-steps signoff-part signoff-part-bist signoff-top signoff-top-bist signoff-checks
 views: part-views part-final top-final
@@ -207,14 +210,14 @@ signoff:
 signoff-steps: signoff-part signoff-part-bist signoff-top signoff-top-bist signoff-checks
 
 signoff-part: part-views part-final
-	-signoff run signoff/pfd_part.toml -j 4 --out $(BUILD)/signoff/pfd_part; echo $$? > $(BUILD)/signoff/pfd_part.rc
+	-signoff run signoff/pfd_part.toml -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/pfd_part; echo $$? > $(BUILD)/signoff/pfd_part.rc
 
 signoff-part-bist: part-views part-final
 	-signoff run signoff/pfd_part_bist.toml -j 2 --only power,ir,lvs --out $(BUILD)/signoff/pfd_part_bist; \
 	  echo $$? > $(BUILD)/signoff/pfd_part_bist.rc
 
 signoff-top: top-final signoff-part
-	-signoff run signoff/pfd_top.toml -j 8 --out $(BUILD)/signoff/pfd_top; echo $$? > $(BUILD)/signoff/pfd_top.rc
+	-signoff run signoff/pfd_top.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/pfd_top; echo $$? > $(BUILD)/signoff/pfd_top.rc
 
 signoff-top-bist: top-final signoff-part-bist
 	-signoff run signoff/pfd_top_bist.toml -j 2 -D part_run=pfd_part_bist --only power,ir \
