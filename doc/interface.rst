@@ -48,32 +48,32 @@ Partition ports
 
 ``pfd_part`` has one parameter, ``CHANNELS`` (default 32, legal 16 to 32).
 
-========================  ====  ================================================
-Port                      Dir   Use
-========================  ====  ================================================
-``clk``, ``rst_n``        in    clock; synchronous reset, active low
-``s_tdata[39:0]``         in    pixels, four per beat
-``s_tuser[23:0]``         in    tile header
-``s_tvalid``, ``s_tlast`` in    beat valid, last beat
-``s_tready``              out   ready
-``res_data[63:0]``        out   picture record
-``res_valid``             out   record valid
-``res_ready``             in    record ready
-``host_req``              in    host access request
-``host_we``               in    1 for a write
-``host_addr[15:0]``       in    word address
-``host_wdata[31:0]``      in    write data
-``host_ack``              out   access done (one cycle)
-``host_rdata[31:0]``      out   read data, valid with ``host_ack``
-``bist_en``               in    memory test mode
-``bist_start``            in    one-cycle start pulse, while ``bist_en`` is high
-``bist_done``             out   March C- finished
-``bist_fail[8:0]``        out   fail flag per macro
-``test_mode``             in    1 in scan shift and capture
-``scan_en``               in    scan shift enable
-``scan_in[9:0]``          in    scan chain inputs
-``scan_out[9:0]``         out   scan chain outputs
-========================  ====  ================================================
+==========================  ====  ================================================
+Port                        Dir   Use
+==========================  ====  ================================================
+``clk``, ``rst_n``          in    clock; synchronous reset, active low
+``s_tdata[39:0]``           in    pixels, four per beat
+``s_tuser[23:0]``           in    tile header
+``s_tvalid``, ``s_tlast``   in    beat valid, last beat
+``s_tready``                out   ready
+``res_data[63:0]``          out   picture record
+``res_valid``               out   record valid
+``res_ready``               in    record ready
+``host_req``                in    host access request
+``host_we``                 in    1 for a write
+``host_addr[15:0]``         in    word address
+``host_wdata[31:0]``        in    write data
+``host_ack``                out   access done (one cycle)
+``host_rdata[31:0]``        out   read data, valid with ``host_ack``
+``bist_en``                 in    memory test mode
+``bist_start``              in    one-cycle start pulse, while ``bist_en`` is high
+``bist_done``               out   March C- finished
+``bist_fail[8:0]``          out   fail flag per macro
+``test_mode``               in    1 in scan shift and capture
+``scan_en``                 in    scan shift enable
+``scan_in[9:0]``            in    scan chain inputs
+``scan_out[9:0]``           out   scan chain outputs
+==========================  ====  ================================================
 
 Pixel streams
 -------------
@@ -217,10 +217,10 @@ channel / 4. The stored byte is read, and the tile's mean replaces it.
 
 A sampled tile adds one to the sampled count of the picture it lands in
 (saturating at 511). When that picture has a reference it also adds one to
-the changed count if \|mean - stored byte\| is greater than the thumbnail
-tolerance (``CONFIG`` [17:10]). The byte is written in every case, at most
-seven cycles after the tile's last beat is transferred at the partition
-port.
+the changed count (also saturating at 511) if \|mean - stored byte\| is
+greater than the thumbnail tolerance (``CONFIG`` [17:10]). The byte is
+written in every case, at most seven cycles after the tile's last beat is
+transferred at the partition port.
 
 The channel's reference flag is set when a picture closes complete, not
 damaged, with a sampled count equal to ``CONFIG`` [26:18] (510 after reset).
@@ -275,7 +275,8 @@ Address          R/W   Contents                                                 
 ===============  ====  =========================================================  ==========
 0x0000           R     ``PART_ID`` = 0x50464402                                   --
 0x0001           RW    ``CONFIG``: [9:0] edge threshold, [17:10] thumbnail        0x07F81040
-                       tolerance, [26:18] sampled tiles of a complete picture
+                       tolerance, [26:18] sampled tiles of a complete picture,
+                       [31:27] read 0
 0x0002           RW    ``CHANNEL_ENABLE``: bit c enables channel c; bits at and   all ones
                        above ``CHANNELS`` read 0
 0x0003           R     ``TILE_COUNT``: good tiles accepted (not discarded)        0
@@ -284,7 +285,8 @@ Address          R/W   Contents                                                 
 0x0006           R     ``RECORD_COUNT``: records queued                           0
 0x0100 + 4c      R     channel c state: [0] picture open, [1] reference flag,     0
                        [2] open picture has no reference, [3] open picture
-                       damaged
+                       damaged; with no picture open, [3:2] and the counts
+                       (next row) read 0
 0x0101 + 4c      R     channel c counts: [8:0] sampled, [24:16] changed           0
 0x1000 + 512b    R     thumbnail bank b, word w: +2w low half, +2w+1 high half    --
  + 2w + h
@@ -292,8 +294,9 @@ Address          R/W   Contents                                                 
                        (q = 0 is bits [31:0])
 ===============  ====  =========================================================  ==========
 
-The counters are 32 bits and wrap. ``CONFIG`` after reset holds an edge
-threshold of 64, a tolerance of 4 and 510 sampled tiles.
+Channels at and above ``CHANNELS`` and thumbnail banks that are not built
+read 0. The counters are 32 bits and wrap. ``CONFIG`` after reset holds an
+edge threshold of 64, a tolerance of 4 and 510 sampled tiles.
 
 Reading the low part of a thumbnail word (h = 0) or of a region entry
 (q = 0) reads the whole word into a latch, returns its low 32 bits, and
@@ -317,10 +320,10 @@ Partition memory test
 
 While ``bist_en`` is high the tile pipeline, channel state and record FIFO
 are held in reset, and ``s_tready`` and ``res_valid`` are low.
-``CONFIG`` and ``CHANNEL_ENABLE`` keep their values. A ``bist_start``
-pulse clears ``bist_fail`` and runs March C- (w0; up r0 w1; up r1 w0; down
-r0 w1; down r1 w0; r0) with solid all-zero and all-one words on all nine
-macros at once. ``bist_done`` rises when it ends, about 2,570 cycles later,
+``CONFIG``, ``CHANNEL_ENABLE`` and the counters keep their values. A
+``bist_start`` pulse clears ``bist_fail`` and runs March C- (w0; up r0 w1;
+up r1 w0; down r0 w1; down r1 w0; r0) with solid all-zero and all-one words
+on all nine macros at once. ``bist_done`` rises when it ends, about 2,570 cycles later,
 and stays high until ``bist_en`` falls. ``bist_fail`` bits 0 to 7 are the
 thumbnail banks 0 to 7 and bit 8 is the region memory; they hold until the
 next ``bist_start`` or reset. When ``bist_en`` falls the region memory is
@@ -354,19 +357,23 @@ tile error    [6:0]       TUSER channel
               [22]        channel not of this stream, or not below CHANNELS
               [23]        row or column out of the grid
               [24]        TUSER bit 23 set
-lost events   [15:0]      events of this source that were lost, saturating
+lost events   [15:0]      events of this source that were lost, saturating at
+                          65,535, which means at least that many
 ============  ==========  ====================================================
 
 Each source holds one pending event. An event that finds its source's slot
 full is lost and counted in that source's lost counter (16 bits,
 saturating). When the slot is empty and the counter is not zero, the slot
 takes a lost-events event with the count and the counter restarts from 0,
-ahead of a new event of the same cycle, which is then counted. The log
-takes one event a cycle from the slots in round-robin order. The order of
+ahead of a new event of the same cycle, which is then counted. A slot takes
+a new event from the cycle after the log takes its event; an event of that
+same cycle is lost and counted. The log takes one event a cycle from the
+slots in round-robin order. The order of
 events from different sources that are pending together is free; events of
 one source keep their order. While the log (256 events) is full no slot is
 emptied, so new events are counted at their sources and reported once
-space frees. No event is lost uncounted.
+space frees. Every lost event is counted until its source's counter
+saturates.
 
 Alarm hysteresis
 ----------------
@@ -379,17 +386,17 @@ four records in 64 cycles.
 
 Threshold word (64 bits, one per channel):
 
-=======  ==================  ====================================================
-Bits     Field               Bad when
-=======  ==================  ====================================================
-[7:0]    black level         luma mean < black level
-[16:8]   frozen changes      changed <= frozen changes
-[24:17]  blocky limit        blockiness > blocky limit
-[32:25]  blur limit          edge width > blur limit
-[36:33]  raise count N       (0 acts as 1)
-[40:37]  clear count M       (0 acts as 1)
-[63:41]  zero
-=======  ==================  ====================================================
+=======  =======================================  ================================
+Bits     Field                                    Bad when
+=======  =======================================  ================================
+[7:0]    black level                              luma mean < black level
+[16:8]   frozen changes                           changed <= frozen changes
+[24:17]  blocky limit                             blockiness > blocky limit
+[32:25]  blur limit                               edge width > blur limit
+[36:33]  raise count N                            (0 acts as 1)
+[40:37]  clear count M                            (0 acts as 1)
+[63:41]  unused: stored and read back as written
+=======  =======================================  ================================
 
 State word (64 bits, one per channel): for detector d (0 frozen, 1 black,
 2 blocky, 3 blurred) bits [5d+3:5d] are a run count and bit 5d+4 is the
@@ -420,7 +427,8 @@ Address              R/W   Contents
 0x40001              R     ``CHANNELS`` of the partitions
 0x40010 + k          R     stream k tiles forwarded
 0x40014 + k          R     stream k tiles dropped
-0x40018              R     events in the log
+0x40018              R     events in the log memory and its output queue
+                           (at most 256)
 0x41000 + 2c + h     RW    channel c threshold word, h = 0 low half
 0x42000 + 2c + h     R     channel c state word, h = 0 low half
 ===================  ====  ====================================================
@@ -476,12 +484,16 @@ this node is consumed; all others are forwarded unchanged, in order, one
 cycle after they arrive while the forward buffer is empty.
 
 A consumed read or write request starts one access. A response carries
-destination = the request's source, source = this node, the request's tag,
-and the error bit for an address from 0x50000 up, an access during memory
-test, or an access that was pending when the ``clk`` side came out of
-reset (such an access is not performed). A request that arrives while an
-earlier access or its response is still in progress is consumed and
-dropped, without a response.
+destination = the request's source, source = this node's number when the
+response header is sent, the request's tag, and the error bit for an
+address from 0x50000 up, an access during memory test, or an access that
+was pending when the ``clk`` side came out of reset (such an access is not
+performed). A request arrives with its header
+word. A request that arrives while an earlier access or its response is
+still in progress is consumed and dropped, without a response. With the
+ring input idle, a response starts within 40 ``ring_clk`` cycles of its
+request's last word, at the nominal periods of ``clk`` and ``ring_clk``
+and unless a memory test or a ``clk`` reset comes during the access.
 
 A response is sent only when the forward buffer is empty and no forwarded
 packet is in progress on the output, so it is never interleaved with
@@ -495,7 +507,8 @@ TAP
 
 An IEEE 1149.1 TAP with a 4-bit instruction register. Instruction capture
 is 0b0101. ``trst_n`` resets the TAP to Test-Logic-Reset and
-``MBIST_CTRL`` to 0 at once, without ``tck``.
+``MBIST_CTRL`` to 0 at once, without ``tck``. A Test-Logic-Reset reached
+with ``tms`` keeps ``MBIST_CTRL``.
 
 =============  ======  =====  ===================================================
 Instruction    Code    Bits   Data register
@@ -505,6 +518,9 @@ MBIST_CTRL     1000    1      [0] start
 MBIST_STATUS   1001    41     [0] done, [1] any fail, [40:2] fail flags
 BYPASS         1111    1      0 (every other code also selects BYPASS)
 =============  ======  =====  ===================================================
+
+Bits [11:1] of the IDCODE are 0 because no JEP106 code is assigned, so the
+IDCODE identifies no manufacturer as IEEE 1149.1 requires.
 
 Data registers shift least significant bit first. ``MBIST_CTRL`` captures
 its current value and takes the shifted value at Update-DR.
@@ -520,22 +536,23 @@ holds the stream distribution, alarm unit, event log and the partitions'
 pipelines in reset with ``bist_en`` high, starts all engines, waits for
 every ``bist_done``, stores done and the 39 fail flags, drops ``bist_en``,
 and lets the memories be cleared. The memory contents, the event log and
-all alarm states are lost. A new test needs start written to 0 and then 1.
+all alarm states are lost. The stream counters are kept. A new test needs
+start written to 0 and then 1.
 
 Resets
 ------
 
-=============  =========  ===========================  ==============================================
-Reset          Min. low   Clears                       Effect on the other domains
-=============  =========  ===========================  ==============================================
-``rst_n``      16 clk     ``clk`` logic of the top     Ring side: an access in flight completes or
-                          and partitions, BIST         is answered with an error. TAP: unchanged.
-                          status, counters, config
-``ring_rst_n`` 4 ring     ring side of the hub, node   ``clk`` side: an access in flight completes,
-                          number                       its response is not sent.
-``trst_n``     20 ns      TAP and ``MBIST_CTRL``       ``clk`` side: BIST status is kept; a BIST
-                                                       in progress runs to the end.
-=============  =========  ===========================  ==============================================
+==============  =========  ===========================  ==============================================
+Reset           Min. low   Clears                       Effect on the other domains
+==============  =========  ===========================  ==============================================
+``rst_n``       16 clk     ``clk`` logic of the top     Ring side: an access in flight completes or
+                           and partitions, BIST         is answered with an error. TAP: unchanged.
+                           status, counters, config
+``ring_rst_n``  4 ring     ring side of the hub, node   ``clk`` side: an access in flight completes,
+                           number                       its response is not sent.
+``trst_n``      20 ns      TAP and ``MBIST_CTRL``       ``clk`` side: BIST status is kept; a BIST
+                                                        in progress runs to the end.
+==============  =========  ===========================  ==============================================
 
 ``rst_n`` and ``ring_rst_n`` are taken asynchronously and released through
 two-flop synchronizers, so each domain leaves reset at the second rising
@@ -567,14 +584,18 @@ Ordering where requests meet
 =========================================  ==================================================
 Case                                       Outcome
 =========================================  ==================================================
-Tile update and host access on a           The tile goes first; the host access waits and
-thumbnail bank or the region memory        then sees the updated word.
+Tile update and host read of the same      The read returns the word from before or after
+thumbnail word or region entry             the tile's update, whole. From seven cycles
+                                           after the tile's last beat (thumbnail byte) or
+                                           48 cycles (region entry) it returns the
+                                           updated word.
 Same-word thumbnail access the cycle       Reads the merged word.
 after a merge
 Host threshold write and a record of       The record is judged with the old or the new
 the same channel                           word, whole; the armed bit is kept.
 Five event sources, same cycle             Order between sources is free; each source's own
-                                           events keep their order; none is lost uncounted.
+                                           events keep their order. Every lost event is
+                                           counted until its source's counter saturates.
 Records from four partitions               Round robin; each partition's records keep their
                                            order.
 First-and-last tile on a channel with      Two records: the open picture (truncated), then

@@ -110,11 +110,14 @@ take the reset too.
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
 
-``rst_n`` must stay low for 16 ``clk`` cycles. The synchronizer and the
-registered copies take four edges to reach the deepest partition register,
-and the rest is margin for the register slices and the skid buffers that
-must empty. 16 cycles are also longer than four ``ring_clk`` periods, so the
-ring side always sees an acknowledge that was raised before the reset.
+``rst_n`` must stay low for 16 ``clk`` cycles. The synchronizer, the top's
+registered copy and the partition's copy take up to four edges to reach the
+deepest partition register. The register slices of the spine and
+their skid buffers take their reset from the top's copies, so after those
+four edges no beat is held anywhere from the pins to the partitions. We keep
+four times that length, 16 cycles, as margin. An acknowledge that the reset
+clears before the ring side has seen it is missed, and the access is then
+answered with the error bit.
 
 ``ring_rst_n`` must stay low for 4 ``ring_clk`` cycles, which clears the
 ring parser, the forward buffer and the two synchronizer stages.
@@ -137,7 +140,9 @@ request, and waits for the acknowledge to fall before the next request.
   acknowledge, it takes the held data, which the reset did not clear, and
   the access is complete. Otherwise the ``clk`` side comes out of reset
   with the request still high and answers it with the error bit set,
-  without performing it. It never answers with cleared data.
+  without performing it. The access may have been performed just before
+  the reset, which clears whatever it wrote. It never answers with cleared
+  data.
 - ``ring_clk`` reset during an access: the ring side forgets the access and
   its request falls. The ``clk`` side completes the access, sees the
   request low, and drops its acknowledge. No response is sent.
@@ -314,15 +319,38 @@ One ``fakeram_256x64`` used as a FIFO behind a three-entry output queue,
 drained over ``evt_*``. The queue is a ring with a one-hot head and tail,
 so ``evt_ready`` moves only the head and does not reach the queue's data
 registers. Each of the five sources has a one-event slot and a lost
-counter; the counts are reported as events, so no event is lost
-uncounted.
+counter; the counts are reported as events, so every lost event is
+counted until its source's counter saturates.
 
 Ring hub
 ~~~~~~~~
 
 On ``ring_clk``, a parser that consumes packets addressed to this node and
 forwards the others one cycle later through an eight-word forward buffer.
+
 The buffer lets a response go out whole while packets keep arriving.
+
+The response bound of the interface note (40 ``ring_clk`` cycles from the
+request's last word, input idle) is derived at 941 ps and 4.0 ns:
+
+- The request crosses to ``clk`` in at most four cycles: one to the first
+  edge, one for a metastable first stage, one for the second stage and the
+  edge at which the hub raises the access.
+- The longest access is a threshold write that arrives as the alarm unit
+  starts its 128-cycle sweep after a memory test: the dispatch cycle, in
+  which the unit's reset copy also rises, the sweep, three cycles of arming
+  write, one of acknowledge and two back to the hub's acknowledge register,
+  135 cycles in all. A partition access is acknowledged within 128 cycles
+  of its request and ends within 133.
+- Those 139 ``clk`` cycles are 130.8 ns, so the acknowledge is sampled by
+  the 33rd ``ring_clk`` edge. One more edge for metastability, one for the
+  second stage, one to set the pending response and one to register the
+  header put it on the output after the 37th edge.
+- The forward buffer holds at most eight words. With the input idle it
+  empties in eight cycles, and a forwarded packet ends with it, well within
+  that time.
+
+The 38 cycles are rounded up to 40.
 
 TAP and memory-test controller
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
