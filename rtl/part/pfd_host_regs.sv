@@ -76,11 +76,14 @@ module pfd_host_regs #(
       ack   <= 1'b0;
       stale <= ack;
 
-      if (start && port_rst_n && !port_bist_en) begin
+      // A local access is performed in the cycle that rst_n or bist_en arrives but not
+      // acknowledged, and performed again once both have ended. Only the acknowledge and the
+      // memory request read the pins, since the port leaves the partition 40% of the period.
+      if (start) begin
         if (memory_access && !we) begin
-          mem_req <= 1'b1;
+          mem_req <= port_rst_n && !port_bist_en;
         end else begin
-          ack <= 1'b1;
+          ack <= port_rst_n && !port_bist_en;
           if (local_access && !we) begin
             rdata <= local_rdata;
           end else begin
@@ -107,7 +110,7 @@ module pfd_host_regs #(
     if (!rst_n) begin
       config_word    <= CONFIG_RESET;
       channel_enable <= CHANNEL_MASK;
-    end else if (start && we && local_access && port_rst_n && !port_bist_en) begin
+    end else if (start && we && local_access) begin
       if (addr[2:0] == 3'd1) begin
         config_word <= wdata[26:0];
       end
