@@ -71,9 +71,7 @@ module pfd_part #(
 
   // The stream, record and host ports close at the edge that first samples rst_n low or
   // bist_en high, an edge before the registered copies reset the logic behind them, so
-  // those three units also take both inputs as they arrive. Each unit reads them inside
-  // its register process: Verilator does not update a continuous assignment from an input
-  // that a testbench class writes.
+  // those three units also take both inputs as they arrive.
 
   // HOST REGISTERS
   logic [9:0]  cfg_edge_threshold;
