@@ -37,10 +37,14 @@ set before [cell_state]
 # optimistic side. Setup keeps the block's 40 ps target and 2 ps for the nets that this stage routes
 # again. Hold keeps the 5 ps target, the 0.3 ps, and about 2.5 ps because hold inside the block can
 # read a few ps worse in flat timing at the top.
+#
+# Setup is repaired by sizing, Vt and pin swaps alone. Buffering a net that keeps its routed wires
+# traces the wires as a tree, and on a partition whose paths from the res_ready pin stood at +28.9 ps
+# that stopped the stage with RSZ-0074 (net345: found route to 1 pins, expected 8).
 set_global_routing_layer_adjustment M2-M6 0.25
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 5
-repair_timing -setup -setup_margin 42 -skip_gate_cloning
+repair_timing -setup -setup_margin 42 -skip_gate_cloning -skip_buffering -skip_buffer_removal
 repair_timing -hold -hold_margin 8
 place_changed_cells $before
 

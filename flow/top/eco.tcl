@@ -61,7 +61,9 @@ foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
 }
 
 repair_design -slew_margin 10 -cap_margin 5
-repair_timing -setup -setup_margin 45 -skip_gate_cloning
+# Setup is repaired by sizing, Vt and pin swaps alone, as in the partition's ECO, whose buffering of
+# a net with routed wires stopped with RSZ-0074.
+repair_timing -setup -setup_margin 45 -skip_gate_cloning -skip_buffering -skip_buffer_removal
 repair_timing -hold -hold_margin 12
 restore_sequential_vt
 place_changed_cells $before
