@@ -44,6 +44,9 @@ Run    What                                  Stage        WNS (ps)    TNS (ps)  
 23     top, final RTL                        sign-off     +47.3       0         +10.9 ps  0          0      18,690 cells, 2,721 um2, crossings
 24     Release 1.2, partition, clean build   signed off   +42.5       0         +8.5 ps   0          0      22,739 cells, 3,221 um2
 24     Release 1.2, top, clean build         sign-off     +47.3       0         +10.9 ps  0          0      18,690 cells, 2,721 um2, OPEN on wells
+25     partition port repair, first layout   routed       -38.6       -2283     +3.6 ps   0          0      ECO stopped (RSZ-0074)
+25     partition, host pins at acknowledge   routed       +28.9       0         +3.6 ps   0          0      ECO stopped (RSZ-0074)
+25     partition, ECO without buffering      signed off   +26.4       0         +7.9 ps   0          0      22,659 cells, 3,224 um2
 =====  ====================================  ===========  ==========  ========  ========  =========  =====  =====================
 
 Timing is at SS with 5% OCV and 28 ps of setup uncertainty, with ideal

@@ -1,17 +1,17 @@
 name,figure,value
 pfd_part,bench_cycles_per_tile,64
-pfd_part,cell_area_um2,3220.74
+pfd_part,cell_area_um2,3224
 pfd_part,core_area_um2,18174.8
 pfd_part,die_area_um2,18289.2
 pfd_part,excepted_endpoints,0
 pfd_part,exceptions,12
-pfd_part,hold_slack_ns,0.008523
+pfd_part,hold_slack_ns,0.007938
 pfd_part,period_ns,0.941
-pfd_part,power_mw,55.7259
-pfd_part,setup_slack_ns,0.042544
-pfd_part,synth_cells,18954
-pfd_part,timed_endpoints,32189
-pfd_part,wire_length_um,172941
+pfd_part,power_mw,55.7258
+pfd_part,setup_slack_ns,0.026367
+pfd_part,synth_cells,18798
+pfd_part,timed_endpoints,32185
+pfd_part,wire_length_um,172654
 pfd_top,bench_cycles_per_tile,64
 pfd_top,cell_area_um2,2721.12
 pfd_top,core_area_um2,102753

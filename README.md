@@ -47,6 +47,29 @@ two pictures, which `make doc-pictures` wrote from the release databases.
 Release 1.1 (`03432fa`) and Release 1.0 (`81ea6d4`) stay named below with
 their figures.
 
+**After Release 1.2.** The partition's `s_tready`, `res_valid` and
+`host_ack` now close at the first rising edge of `clk` that samples
+`rst_n` low or `bist_en` high. In Release 1.2 they closed one edge later,
+so in that cycle the stager could take a beat, the record queue could hand
+out a record and the host block could acknowledge an access while the
+logic behind them was being reset (runs/25). The locked partition bench
+checks this in a new run, `+test=reset`, which fails on Release 1.2's RTL
+and passes on the head. The bench now drives the partition's inputs from a
+module process, so the command's mutants check judges the partition's own
+draw (90.0% of all, 80.0% in control). The head's partition is laid out
+and signed off: SIGNOFF PASS with 28 checks passed, setup +26.4 ps at SS
+and hold +7.9 ps at FF (runs/25), against +42.5 and +8.5 ps in Release
+1.2. Its worst paths run from the `res_ready` pin into the record queue,
+which now also reads `rst_n` and `bist_en` at the pins. The ECOs repair
+setup by resizing alone, because buffering a routed net stopped the
+partition's ECO with RSZ-0074.
+The top was built on it in the same run and
+routed clean at +14.4 ps of setup at SS before its ECO, against the
+project's +30 ps target, but the run was stopped while that ECO was still
+routing, so the top has no GDS and no sign-off on the new partition, and
+the own checks were not run on it. Every top and flat figure below is
+therefore Release 1.2's, and the head is not signed off at the top.
+
 **RTL freeze.** The RTL is frozen at the commit that defined the event log's
 slot reads (`Define the event log's slot reads for every source code`). Later
 RTL changes need a reason from a report, a review or a failing test.
@@ -59,7 +82,9 @@ for the production test, each with the benches and the model unchanged.
 Figures are from the Release 1.2 run (runs/24), measured by the sign-off
 command or by `make checks` on its final databases. Every one equals the
 figure of the development run that it rebuilt (runs/23), whose databases it
-reproduced byte for byte.
+reproduced byte for byte. The head's partition differs (runs/25): 18,798
+cells synthesized and 22,659 routed, setup +26.4 ps at SS and hold +7.9 ps
+at FF at sign-off. The top and the own checks have not been run on it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -165,14 +190,15 @@ the flat hold (8.5 and 8.8 ps against 8.6 and 9.0) and the hold-buffer
 area (2.62% against 2.48%, from the partition, whose ECO added its hold
 buffers on a smaller, denser core). Scan wiring rose from 4.33% to 4.43%.
 
-Open items. Two rows stand in `signoff/pending`. `tb/pending` has no row:
-the project keeps no such file, so no bench test may fail, although the
-locked list would allow any.
+Open items at the head. Two rows stand in `signoff/pending`: the
+command's well check (`tool:`) and scan wiring. `tb/pending` is the
+locked list and is empty, so every bench run must pass. The top has not
+been signed off on the head's partition (above).
 
 | Item | Figure | Cause |
 |---|---|---|
-| `pfd_top:lvs:wells` | 1,536 n-wells reported without a tap, all inside the partitions | a fault of the command, which states that it does not check inside a partition. `make check-well-taps` stands in |
-| `scan_wirelength` | 4.43% against 3% (partition 3.88%, top 6.18%) | the partition's flops lie about a micron apart along its chains, and the top's 40 chains run from the test pins on the south edge to the spine and back, which alone takes about 12 mm of the top's scan wire; three approaches missed it (runs/10) |
+| `pfd_top:lvs:wells` | 1,536 n-wells reported without a tap, all inside the partitions (Release 1.2) | a fault of the command, which states that it does not check inside a partition. `make check-well-taps` stands in |
+| `scan_wirelength` (`make check-scan-wirelength`) | 4.43% against 3% (partition 3.88%, top 6.18%; Release 1.2) | the partition's flops lie about a micron apart along its chains, and the top's 40 chains run from the test pins on the south edge to the spine and back, which alone takes about 12 mm of the top's scan wire; three approaches missed it (runs/10) |
 
 Known weaknesses:
 
@@ -183,10 +209,18 @@ Known weaknesses:
   attempted.
 - Five bench mutants of the top's draw survive (runs/24). Four are in the
   partition's record FIFO, which never holds more than one record at the
-  top, so no port of the top can show them; only the partition's own bench,
-  which is locked, could. The fifth, in the memory-test controller, is made
-  redundant by the fixed March C- lengths. A sixth survivor of runs/23 is
-  caught by a test added after the release.
+  top, so no port of the top can show them. The fifth, in the memory-test
+  controller, is made redundant by the fixed March C- lengths. A sixth
+  survivor of runs/23 is caught by a test added after the release.
+- Three mutants of the partition's own draw survive its locked bench
+  (runs/25): the blocky divider's reset held off, the value that the tile
+  update's first-tile flag takes at reset inverted, and a thumbnail bank's
+  enable held on for the tile side. No test was added for them, since the
+  partition bench is locked.
+- The command's gate simulation of the partition runs the top bench,
+  which drives the partitions from the top's logic. The partition's own
+  bench, `+test=reset` among its runs, runs on the RTL and on Yosys's
+  reading of it, not on the netlists.
 - The scan capture check pulses only `clk`, and 53 of the top's 87
   compared output bits keep one value in its four patterns.
 - Synthesis merges the registered reset copies into two flops, and the
@@ -357,7 +391,7 @@ with z3 4.13. The ASAP7 platform of OpenROAD-flow-scripts is read in place from
 | `make checks` | the own checks on the final databases (scan flush and capture, memory test, reset, flat timing, skew, cells, chains, well taps, and the production test: TAP set, memory test, ATPG, coverage targets, pattern simulation, planted faults) |
 | `make checks-selftest` | each own check on a bad input, where it must fail (after `make checks`, whose ATPG output two of them read) |
 | `make check-tap-sim`, `make check-tap-sim-selftest` | the TAP set in Icarus on the netlists (about 25 minutes), and the same with `tdo` inverted |
-| `make signoff` | both levels to GDS, the sign-off command on each (also with the memory test as the power workload) and the own checks, with independent steps side by side (`SIGNOFF_JOBS`, default 4) |
+| `make signoff` | both levels to GDS, the sign-off command on each (also with the memory test as the power workload) and the own checks, with independent steps side by side (`SIGNOFF_JOBS`, default 4); `SIGNOFF_FLAGS=--record` writes the two full runs' figures to `runs/signoff.csv` instead of comparing them |
 | `make handoff` | the hand-off views of both levels from the final databases and the seven test pattern sets of `make checks` into `build/handoff/`, with `manifest.txt` (size and sha256 of each file) |
 | `make doc-chains`, `make doc-pictures` | the chain table of the integration note and the README's pictures, from the final databases |
 | `signoff run signoff/pfd_part.toml` | sign-off of the partition alone (then `signoff/pfd_top.toml`) |
