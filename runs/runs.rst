@@ -47,6 +47,7 @@ Run    What                                  Stage        WNS (ps)    TNS (ps)  
 25     partition port repair, first layout   routed       -38.6       -2283     +3.6 ps   0          0      ECO stopped (RSZ-0074)
 25     partition, host pins at acknowledge   routed       +28.9       0         +3.6 ps   0          0      ECO stopped (RSZ-0074)
 25     partition, ECO without buffering      signed off   +26.4       0         +7.9 ps   0          0      22,659 cells, 3,224 um2
+26     top on the repaired partition         sign-off     +46.3       0         +9.5 ps   0          0      18,680 cells, 2,720 um2, OPEN on wells
 =====  ====================================  ===========  ==========  ========  ========  =========  =====  =====================
 
 Timing is at SS with 5% OCV and 28 ps of setup uncertainty, with ideal

@@ -34,13 +34,15 @@ set before [cell_state]
 # Margins. With the constraints read after the parasitics, this stage's view of release 1.0's routed
 # block (6_final) read the 20 worst setup endpoints at SS within 0.4 ps of sign-off's, on the
 # pessimistic side, and every one of the 1,000 worst hold endpoints at FF within 0.3 ps, on the
-# optimistic side. Setup keeps the block's 40 ps target and 2 ps for the nets that this stage routes
-# again. Hold keeps the 5 ps target, the 0.3 ps, and about 2.5 ps because hold inside the block can
-# read a few ps worse in flat timing at the top.
+# optimistic side. Setup is repaired towards 40 ps, which leaves the top room on the partition's
+# boundary paths, plus 2 ps for the nets that this stage routes again. Hold keeps the 5 ps target,
+# the 0.3 ps, and about 2.5 ps because hold inside the block can read a few ps worse in flat timing
+# at the top.
 #
 # Setup is repaired by sizing, Vt and pin swaps alone. Buffering a net that keeps its routed wires
-# traces the wires as a tree, and on a partition whose paths from the res_ready pin stood at +28.9 ps
-# that stopped the stage with RSZ-0074 (net345: found route to 1 pins, expected 8).
+# traces the wires as a tree and stopped this stage with RSZ-0074 (net345: found route to 1 pins,
+# expected 8). Sizing alone does not reach the 42 ps on the paths from the res_ready pin into the
+# record queue, which end near +26 ps at sign-off.
 set_global_routing_layer_adjustment M2-M6 0.25
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 5

@@ -20,55 +20,58 @@ on the west edge, event port and ring on the east, test on the south.
 The routed partition: eight thumbnail banks in facing pairs on the north
 edge, the region SRAM at the east end, ports on the south edge. Both pictures
 are written from the final databases without the power grid (`make
-doc-pictures`), here those of the Release 1.2 run (runs/24).
+doc-pictures`), here those of the head's run (runs/26).
 
-**Release 1.2 is not signed off.** It is the commit `ff7e523` ("Run record
-23: which bench runs each sign-off of the run used"), built by one `make
-signoff SIGNOFF_JOBS=4 THREADS=4 ROUTE_THREADS=8` from a fresh clone with an
-empty build folder (runs/24): both levels from synthesis to GDS, ECOs
-included, the sign-off command on each level at the all-channel and the
-memory-test load, and the project's own checks, with the production test, in
-4 h 29 min, with nothing stopped or run again. The clone sat beside the locked
-files and `--record` was not used, so the command's lock and record checks ran
-in the release run itself and passed at both levels. The partition's verdict
-is SIGNOFF PASS, with 29 checks passed. The top's verdict is SIGNOFF
-OPEN, with 30 checks passed and timing clean in every mode and corner.
-Its one open item is the command's well check, which reports n-wells inside
-the partitions that it states it traces only to their pins. That is a fault
-of the command and stands in `signoff/pending` as `tool:`. The project's own
-well-tap check (`make check-well-taps`) stands in for it: it finds every
-n-well of the merged top GDS (3,210) and of the partition's GDS (487)
-touching a tap, and it fails when the taps of one n-well are removed. Of the
-project's own checks every one passes but scan wiring (4.43% against 3%),
-which also stands in `signoff/pending` with its cause. The production test
-meets both coverage targets on the final netlists. The commit that adds
-the release record (runs/24) changes only run records, documents and the
-two pictures, which `make doc-pictures` wrote from the release databases.
-Release 1.1 (`03432fa`) and Release 1.0 (`81ea6d4`) stay named below with
-their figures.
+**The head is not signed off.** Its layout was built by `make signoff
+SIGNOFF_JOBS=4 THREADS=4 ROUTE_THREADS=8 SIGNOFF_FLAGS=--record` at
+`02fd6a4` (runs/26), in a build folder that kept by content the stages
+that earlier runs of the same inputs had finished (runs/25), not from an
+empty one. The commit that records the run also corrects a comment in the
+partition's ECO script, and make compares whole files, so a checkout of
+the head redoes the partition from its ECO with the same commands. The partition's verdict is SIGNOFF PASS, with 28 checks
+passed. The top's verdict is SIGNOFF OPEN, with 29 checks passed and
+timing clean in every mode and corner, at the all-channel and the
+memory-test load. Its one open item is the command's well check, which
+reports n-wells inside the partitions that it states it traces only to
+their pins. That is a fault of the command and stands in
+`signoff/pending` as `tool:`. The project's own well-tap check (`make
+check-well-taps`) stands in for it: it finds every n-well of the merged
+top GDS (3,210) and of the partition's GDS (487) touching a tap, and it
+fails when the taps of one n-well are removed. Of the project's own
+checks every one passes but scan wiring (4.49% against 3%), which also
+stands in `signoff/pending` with its cause, and the TAP set passes in
+Icarus on the final netlists. The production test meets both coverage
+targets on the final netlists.
 
-**After Release 1.2.** The partition's `s_tready`, `res_valid` and
-`host_ack` now close at the first rising edge of `clk` that samples
-`rst_n` low or `bist_en` high. In Release 1.2 they closed one edge later,
-so in that cycle the stager could take a beat, the record queue could hand
-out a record and the host block could acknowledge an access while the
-logic behind them was being reset (runs/25). The locked partition bench
-checks this in a new run, `+test=reset`, which fails on Release 1.2's RTL
-and passes on the head. The bench now drives the partition's inputs from a
-module process, so the command's mutants check judges the partition's own
-draw (90.0% of all, 80.0% in control). The head's partition is laid out
-and signed off: SIGNOFF PASS with 28 checks passed, setup +26.4 ps at SS
-and hold +7.9 ps at FF (runs/25), against +42.5 and +8.5 ps in Release
-1.2. Its worst paths run from the `res_ready` pin into the record queue,
-which now also reads `rst_n` and `bist_en` at the pins. The ECOs repair
-setup by resizing alone, because buffering a routed net stopped the
-partition's ECO with RSZ-0074.
-The top was built on it in the same run and
-routed clean at +14.4 ps of setup at SS before its ECO, against the
-project's +30 ps target, but the run was stopped while that ECO was still
-routing, so the top has no GDS and no sign-off on the new partition, and
-the own checks were not run on it. Every top and flat figure below is
-therefore Release 1.2's, and the head is not signed off at the top.
+| Run (runs/26) | Verdict |
+|---|---|
+| `pfd_part`, all-channel workload | SIGNOFF PASS, 28 checks passed |
+| `pfd_part`, memory test (`power`, `ir`, `lvs`) | 3 of 3 passed |
+| `pfd_top`, all-channel workload | SIGNOFF OPEN, 29 checks passed, open `lvs` (wells, `tool:`) |
+| `pfd_top`, memory test (`power`, `ir`) | 2 of 2 passed |
+| own checks (`make checks`) | all pass but scan wiring, 4.49% |
+| TAP set in Icarus (`make check-tap-sim`) | 6,799 of 6,799 strobes |
+| check self-tests (`make checks-selftest`) | not finished when this was written |
+
+**Since Release 1.2.** The partition's `s_tready`, `res_valid` and
+`host_ack` close at the first rising edge of `clk` that samples `rst_n`
+low or `bist_en` high. In Release 1.2 they closed one edge later, so in
+that cycle the stager could take a beat, the record queue could hand out
+a record and the host block could acknowledge an access while the logic
+behind them was being reset (runs/25). The locked partition bench checks
+this in its `+test=reset` run, which fails on Release 1.2's RTL and
+passes on the head. The partition's setup at SS fell from +42.5 to
++26.4 ps, on paths from the `res_ready` pin into the record queue, which
+now also reads `rst_n` and `bist_en` at the pins. The ECOs repair setup
+by resizing alone, because buffering a routed net stopped the
+partition's ECO with RSZ-0074. The top meets its +30 ps setup target at
++46.3 ps and flat timing its +25 ps target at +41.7 ps (runs/26).
+
+Release 1.2 (`ff7e523`) was built by one `make signoff` from a fresh
+clone with an empty build folder (runs/24), and Release 1.1 (`03432fa`)
+and Release 1.0 (`81ea6d4`) likewise. None of them is signed off, for
+the same open well row. Release 1.2 has the port fault above. Their
+figures stand below.
 
 **RTL freeze.** The RTL is frozen at the commit that defined the event log's
 slot reads (`Define the event log's slot reads for every source code`). Later
@@ -76,39 +79,37 @@ RTL changes need a reason from a report, a review or a failing test.
 runs/18 changed the top's RTL at the three paths that set its setup
 margin, and runs/21 and runs/22 the SRAM wrappers and three synchronizers
 for the production test, each with the benches and the model unchanged.
+runs/25 changed the partition's stager, record queue and host block for
+the port fault above, with the partition bench's new reset run.
 
 ## Targets
 
-Figures are from the Release 1.2 run (runs/24), measured by the sign-off
-command or by `make checks` on its final databases. Every one equals the
-figure of the development run that it rebuilt (runs/23), whose databases it
-reproduced byte for byte. The head's partition differs (runs/25): 18,798
-cells synthesized and 22,659 routed, setup +26.4 ps at SS and hold +7.9 ps
-at FF at sign-off. The top and the own checks have not been run on it.
+Figures are from the head's run (runs/26), measured by the sign-off
+command or by `make checks` on its final databases.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock at SS, 5% OCV, 28 ps uncertainty | 941 ps | partition +42.5 ps setup, +8.5 ps hold at FF; top +47.3 ps setup, +11.8 ps hold at FF, shift +10.9 ps at SS (sign-off, extracted); flat across the hierarchy +38.9 ps setup at SS, +8.5 ps hold at FF, shift +8.8 ps | runs/24, `make check-flat-timing` |
-| All four modes timed clean | every mode and corner | both levels pass setup and hold in func, shift, capture and bist at SS, TT and FF, and so does flat timing | runs/24 |
+| Clock at SS, 5% OCV, 28 ps uncertainty | 941 ps | partition +26.4 ps setup, +7.9 ps hold at FF; top +46.3 ps setup (target +30 ps), +11.8 ps hold at FF, shift +9.5 ps at SS (sign-off, extracted); flat across the hierarchy +41.7 ps setup at SS (target +25 ps), +7.9 ps hold at FF, shift +8.0 ps | runs/26, `make check-flat-timing` |
+| All four modes timed clean | every mode and corner | both levels pass setup and hold in func, shift, capture and bist at SS, TT and FF, and so does flat timing | runs/26 |
 | Throughput | at most 64 cycles a tile | 64.00 | bench `+test=workload` |
-| Partition size | about 24,000 cells | 18,954 synthesized (`CHANNELS` = 32), 22,739 routed | runs/24 |
-| Top size | about 13,000 cells | 14,765 synthesized, 18,690 routed | runs/24 |
-| Outline (goal set at RTL freeze) | partition 18,300 um2, top 104,600 um2 | 18,289 um2, 104,598 um2 | runs/24 |
-| SLVT share | at most 25% of cells | partition 1.64%, top 1.13%, hierarchy 1.55%; none on flops or clock cells | `make check-slvt` |
-| Hold buffers | under 10% of cell area | partition 2.53%, top 3.07%, hierarchy 2.62% | `make check-hold-buffers` |
-| Partition utilization | 54% at the floorplan | 53.2% (56.8% final) | `make check-utilization` |
-| clk skew across the hierarchy | 100 ps | 43.4 ps SS, 40.4 ps TT, 39.1 ps FF (flat, final netlists and parasitics); sign-off's figure for the top 83.5 ps | `make check-skew`, runs/24 |
-| Top port skew | sign-off, 47.05 ps at SS | 13.0 ps | runs/24 |
-| Clock-pin slew | sign-off, 60 ps at TT | partition 27.9 ps, top 19.0 ps | runs/24 |
+| Partition size | about 24,000 cells | 18,798 synthesized (`CHANNELS` = 32), 22,659 routed | runs/26 |
+| Top size | about 13,000 cells | 14,765 synthesized, 18,680 routed | runs/26 |
+| Outline (goal set at RTL freeze) | partition 18,300 um2, top 104,600 um2 | 18,289 um2, 104,598 um2 | runs/26 |
+| SLVT share | at most 25% of cells | partition 3.64%, top 1.07%, hierarchy 3.20%; none on flops or clock cells | `make check-slvt` |
+| Hold buffers | under 10% of cell area | partition 2.60%, top 3.06%, hierarchy 2.68% | `make check-hold-buffers` |
+| Partition utilization | 54% at the floorplan | 53.1% (56.8% final) | `make check-utilization` |
+| clk skew across the hierarchy | 100 ps | 47.5 ps SS, 39.9 ps TT, 38.1 ps FF (flat, final netlists and parasitics); sign-off's figure for the top 78.8 ps | `make check-skew`, runs/26 |
+| Top port skew | sign-off, 47.05 ps at SS | 12.7 ps | runs/26 |
+| Clock-pin slew | sign-off, 60 ps at TT | partition 31.0 ps, top 20.0 ps | runs/26 |
 | Scan chains | 40, longest at most 2% over the mean | 40 chains of 437 flops, 48 lockup latches; flush passes on the final netlists | `make check-chains`, `make check-scan-flush` |
 | Scan capture | at speed, every bit against the pre-layout netlist | passes at both levels in 4 patterns, 69,920 top chain bits; 34 of the top's 87 compared output bits seen at both values | `make check-scan-capture` |
-| Scan wiring | under 3% of signal wire length | not met: 4.43% across the hierarchy (partition 3.88%, top 6.18%, routed) | `make check-scan-wirelength`, runs/10, runs/24 |
-| Static IR drop | 3% a rail (0.5% partition, 2.5% top) | all-channel workload: partition 0.186% VDD, 0.182% VSS; top 1.169% VDD, 1.197% VSS; sum 1.36% VDD, 1.38% VSS. Memory test: partition 0.190%, 0.186%; top 1.181%, 1.210%; sum 1.37%, 1.40% | runs/24 |
+| Scan wiring | under 3% of signal wire length | not met: 4.49% across the hierarchy (partition 3.94%, top 6.24%, routed) | `make check-scan-wirelength`, runs/10, runs/26 |
+| Static IR drop | 3% a rail (0.5% partition, 2.5% top) | all-channel workload: partition 0.246% VDD, 0.214% VSS; top 1.169% VDD, 1.197% VSS; sum 1.42% VDD, 1.41% VSS. Memory test: partition 0.252%, 0.218%; top 1.181%, 1.210%; sum 1.43%, 1.43% | runs/26 |
 | Wells | every n-well tapped | 487 of 487 in the partition, 3,210 of 3,210 in the merged top | `make check-well-taps` |
-| March C- on every macro, TAP-driven | pass on the final netlist | passes on all 39 macros in gate simulation of the final netlists, and fails as it must with stuck bits | `make check-bist-sim` |
-| Bench mutants | 85% of 30, 70% of 20 in control | partition 100% and 85%; top 93.3% and 80% | runs/24 |
-| Stuck-at test coverage | 98%, chip and each level | chip 98.64%, each partition copy 98.66%, top 98.53% | `make check-test-coverage`, runs/24 |
-| Transition test coverage on `clk` | 85%, chip | 85.84% (73.61% without the chain test's credit) | `make check-test-coverage`, runs/24 |
+| March C- on every macro, TAP-driven | pass on the final netlist | passes on all 39 macros in gate simulation of the final netlists, and fails as it must with a stuck macro bit (`make checks-selftest`) | `make check-bist-sim` |
+| Bench mutants | 85% of 30, 70% of 20 in control | partition 100% and 85%; top 93.3% and 80% | runs/26 |
+| Stuck-at test coverage | 98%, chip and each level | chip 98.62%, each partition copy 98.63%, top 98.57% | `make check-test-coverage`, runs/26 |
+| Transition test coverage on `clk` | 85%, chip | 85.82% (73.53% without the chain test's credit) | `make check-test-coverage`, runs/26 |
 
 ## Production test
 
@@ -118,17 +119,16 @@ transition patterns for `clk` and for `ring_clk`, and March C- from the
 TAP. `make checks` writes them as STIL from the final netlists, grades
 every fault with the TAP set's and the memory test's credit, and checks
 the patterns in its own gate simulation and with planted faults. The
-figures below are from the Release 1.2 run (runs/24), on its final
-netlists.
+figures below are from the head's run (runs/26), on its final netlists.
 
-| Figure | Release 1.2, runs/24 | Placed, runs/22 | Target |
+| Figure | Head, runs/26 | Release 1.2, runs/24 | Target |
 |---|---|---|---|
-| stuck-at test coverage, chip | 98.64% | 98.63% | 98% |
-| stuck-at, each partition copy | 98.66% | 98.65% | 98% |
-| stuck-at, top's own logic | 98.53% | 98.53% | 98% |
-| transition test coverage on `clk`, chip, with chain test | 85.84% | 85.27% | 85% |
-| transition, without chain test | 73.61% | 75.67% | -- |
-| patterns (stuck-at `clk`, stuck-at `ring_clk`, transition `clk`, transition `ring_clk`) | 10,028, 148, 11,373, 254 | 10,067, 144, 11,502, 273 | -- |
+| stuck-at test coverage, chip | 98.62% | 98.64% | 98% |
+| stuck-at, each partition copy | 98.63% | 98.66% | 98% |
+| stuck-at, top's own logic | 98.57% | 98.53% | 98% |
+| transition test coverage on `clk`, chip, with chain test | 85.82% | 85.84% | 85% |
+| transition, without chain test | 73.53% | 73.61% | -- |
+| patterns (stuck-at `clk`, stuck-at `ring_clk`, transition `clk`, transition `ring_clk`) | 9,981, 144, 11,163, 273 | 10,028, 148, 11,373, 254 | -- |
 | planted faults confirmed | 1,310 of 1,310 | 1,310 of 1,310 | all |
 
 Every pattern of the seven sets passes in the gate simulation, and the TAP
@@ -190,15 +190,17 @@ the flat hold (8.5 and 8.8 ps against 8.6 and 9.0) and the hold-buffer
 area (2.62% against 2.48%, from the partition, whose ECO added its hold
 buffers on a smaller, denser core). Scan wiring rose from 4.33% to 4.43%.
 
-Open items at the head. Two rows stand in `signoff/pending`: the
-command's well check (`tool:`) and scan wiring. `tb/pending` is the
-locked list and is empty, so every bench run must pass. The top has not
-been signed off on the head's partition (above).
+## Open items at the head
+
+The list of open items that is kept with the locked limits holds two
+rows, the scan wiring miss and the `pfd_top:lvs:wells` `tool:` row, and
+`signoff/pending` holds the same two, with their figures and causes. No
+bench run is open, so every bench run must pass.
 
 | Item | Figure | Cause |
 |---|---|---|
-| `pfd_top:lvs:wells` | 1,536 n-wells reported without a tap, all inside the partitions (Release 1.2) | a fault of the command, which states that it does not check inside a partition. `make check-well-taps` stands in |
-| `scan_wirelength` (`make check-scan-wirelength`) | 4.43% against 3% (partition 3.88%, top 6.18%; Release 1.2) | the partition's flops lie about a micron apart along its chains, and the top's 40 chains run from the test pins on the south edge to the spine and back, which alone takes about 12 mm of the top's scan wire; three approaches missed it (runs/10) |
+| `pfd_top:lvs:wells` | 1,532 n-wells reported without a tap, all inside the partitions (runs/26; Release 1.2: 1,536) | a fault of the command, which states that it does not check inside a partition. `make check-well-taps` stands in |
+| `scan_wirelength` (`make check-scan-wirelength`) | 4.49% against 3% (partition 3.94%, top 6.24%; runs/26) | the partition's flops lie about a micron apart along its chains, and the top's 40 chains run from the test pins on the south edge to the spine and back, which alone takes about 12 mm of the top's scan wire; three approaches missed it (runs/10) |
 
 Known weaknesses:
 
@@ -207,7 +209,8 @@ Known weaknesses:
 - The slow-to-rise faults of the SE pins and the scan enable tree cannot
   be tested by launch on capture, and launch from the shift edge was not
   attempted.
-- Five bench mutants of the top's draw survive (runs/24). Four are in the
+- Five bench mutants of the top's draw survive (runs/24, and 93.3% again
+  in runs/26). Four are in the
   partition's record FIFO, which never holds more than one record at the
   top, so no port of the top can show them. The fifth, in the memory-test
   controller, is made redundant by the fixed March C- lengths. A sixth
@@ -226,11 +229,20 @@ Known weaknesses:
 - Synthesis merges the registered reset copies into two flops, and the
   ECO times the nets that it changes on estimated wires (runs/19); its
   12 ps hold margin allows for that.
+- The top's ECO repairs hold without a setup margin. On the head's top
+  it put a 49 ps hold buffer on the memory-test enable register's
+  output, and the flow's own view reads +25.1 ps of setup on that
+  register's paths into the state SRAM. Every mode's constraints hold
+  the register by case analysis, so sign-off does not time these paths
+  (runs/26).
+- The head's databases were built in a folder that kept earlier runs'
+  stages by content, not from an empty one (runs/26).
 
-`make handoff` builds the hand-off views of both levels from the release
+`make handoff` builds the hand-off views of both levels from the final
 databases (GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF per corner
 and the SDC of each mode, 26 files) and the seven test pattern sets.
-runs/24 lists each with its size and sha256. The files are not committed.
+runs/26 lists each with its size and sha256, and runs/24 those of
+Release 1.2. The files are not committed.
 
 ## Release 1.1
 
