@@ -103,7 +103,8 @@ Run                         Verdict
                             passed
 own checks                  all pass but scan wiring (4.49% against 3%)
 ``make check-tap-sim``      6,799 of 6,799 strobes, no mismatch
-check self-tests            not finished when this was written
+check self-tests            25 of 25 saw their check fail on the bad input
+                            (00:34:42 to 01:58:32)
 ==========================  ==============================================
 
 With ``--record`` the record check wrote the figures to

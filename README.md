@@ -51,7 +51,7 @@ targets on the final netlists.
 | `pfd_top`, memory test (`power`, `ir`) | 2 of 2 passed |
 | own checks (`make checks`) | all pass but scan wiring, 4.49% |
 | TAP set in Icarus (`make check-tap-sim`) | 6,799 of 6,799 strobes |
-| check self-tests (`make checks-selftest`) | not finished when this was written |
+| check self-tests (`make checks-selftest`) | 25 of 25 saw their check fail on the bad input |
 
 **Since Release 1.2.** The partition's `s_tready`, `res_valid` and
 `host_ack` close at the first rising edge of `clk` that samples `rst_n`
@@ -106,7 +106,7 @@ command or by `make checks` on its final databases.
 | Scan wiring | under 3% of signal wire length | not met: 4.49% across the hierarchy (partition 3.94%, top 6.24%, routed) | `make check-scan-wirelength`, runs/10, runs/26 |
 | Static IR drop | 3% a rail (0.5% partition, 2.5% top) | all-channel workload: partition 0.246% VDD, 0.214% VSS; top 1.169% VDD, 1.197% VSS; sum 1.42% VDD, 1.41% VSS. Memory test: partition 0.252%, 0.218%; top 1.181%, 1.210%; sum 1.43%, 1.43% | runs/26 |
 | Wells | every n-well tapped | 487 of 487 in the partition, 3,210 of 3,210 in the merged top | `make check-well-taps` |
-| March C- on every macro, TAP-driven | pass on the final netlist | passes on all 39 macros in gate simulation of the final netlists, and fails as it must with a stuck macro bit (`make checks-selftest`) | `make check-bist-sim` |
+| March C- on every macro, TAP-driven | pass on the final netlist | passes on all 39 macros in gate simulation of the final netlists, and fails as it must with a stuck macro bit or a stuck read multiplexer input (`make checks-selftest`) | `make check-bist-sim` |
 | Bench mutants | 85% of 30, 70% of 20 in control | partition 100% and 85%; top 93.3% and 80% | runs/26 |
 | Stuck-at test coverage | 98%, chip and each level | chip 98.62%, each partition copy 98.63%, top 98.57% | `make check-test-coverage`, runs/26 |
 | Transition test coverage on `clk` | 85%, chip | 85.82% (73.53% without the chain test's credit) | `make check-test-coverage`, runs/26 |
