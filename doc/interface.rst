@@ -315,6 +315,14 @@ and chip enable XORed into bits [9:2], 1 and 0, so a read of region entry e
 returns e in bits [9:2], 1 in bit 0 and 0 in every other bit, and the
 stored entry is kept.
 
+``test_mode`` alone selects between the macro and the register, so a host
+read returns the register whenever ``test_mode`` is 1 at the ``clk`` edge
+after its memory access, even with ``test_mode`` at 0 before and after. At
+such an edge the ring hub's request and the memory-test start are also
+read from their control-point registers (Integration notes, section Test),
+so the hub may perform the access again and return the stored word, or a
+memory test may start.
+
 Partition memory test
 ---------------------
 
