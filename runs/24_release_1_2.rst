@@ -223,10 +223,11 @@ Surviving mutants
 -----------------
 
 The six survivors of runs/23 each got a better test or an argument that
-no port of the top can show them. The bench change and two rules it checks
-(the integration note, Test section) landed after the release commit, so
-the release run used the bench of ``ff7e523``, which leaves the six. The
-change was shown with ``signoff run signoff/pfd_top.toml -j 4 --only
+no port of the top can show them. The release run used the bench of
+``ff7e523``, which leaves the six. The bench change for number 25 and the
+two rules it checks were never committed, although this record first said
+that they landed after the release; the test was written again in runs/27.
+The change was shown with ``signoff run signoff/pfd_top.toml -j 4 --only
 lock,design,bench,mutants,gatesim,coverage`` on this run's netlists
 (07:03:42 to 07:11:37): all six groups passed, gatesim 22 of 22, mutants
 29 of 30 (96.7%) and 16 of 20 (80%), RTL simulation 4.71 s.

@@ -107,7 +107,7 @@ command or by `make checks` on its final databases.
 | Static IR drop | 3% a rail (0.5% partition, 2.5% top) | all-channel workload: partition 0.246% VDD, 0.214% VSS; top 1.169% VDD, 1.197% VSS; sum 1.42% VDD, 1.41% VSS. Memory test: partition 0.252%, 0.218%; top 1.181%, 1.210%; sum 1.43%, 1.43% | runs/26 |
 | Wells | every n-well tapped | 487 of 487 in the partition, 3,210 of 3,210 in the merged top | `make check-well-taps` |
 | March C- on every macro, TAP-driven | pass on the final netlist | passes on all 39 macros in gate simulation of the final netlists, and fails as it must with a stuck macro bit or a stuck read multiplexer input (`make checks-selftest`) | `make check-bist-sim` |
-| Bench mutants | 85% of 30, 70% of 20 in control | partition 100% and 85%; top 93.3% and 80% | runs/26 |
+| Bench mutants | 85% of 30, 70% of 20 in control | partition 100% and 85% (runs/26); top 96.7% and 80% (runs/27) | runs/26, runs/27 |
 | Stuck-at test coverage | 98%, chip and each level | chip 98.62%, each partition copy 98.63%, top 98.57% | `make check-test-coverage`, runs/26 |
 | Transition test coverage on `clk` | 85%, chip | 85.82% (73.53% without the chain test's credit) | `make check-test-coverage`, runs/26 |
 
@@ -183,12 +183,16 @@ and a memory-fault run over all 39 macros.
 | Scan wiring (hierarchy) | 4.33% (listed miss) | 4.43% (partition 3.88%, top 6.18%; listed miss) |
 | Benches, mutants (top) | 96.7% and 80% | 93.3% and 80% |
 
-Every timing target of Release 1.1 is held. Four figures moved the wrong
+Every timing target of Release 1.1 is held. Five figures moved the wrong
 way, each within its limit: the top's worst hold (10.9 ps in shift at SS,
 against 11.6 ps in shift at FF), its hold at FF (11.8 against 12.0 ps),
-the flat hold (8.5 and 8.8 ps against 8.6 and 9.0) and the hold-buffer
+the flat hold (8.5 and 8.8 ps against 8.6 and 9.0), the hold-buffer
 area (2.62% against 2.48%, from the partition, whose ECO added its hold
-buffers on a smaller, denser core). Scan wiring rose from 4.33% to 4.43%.
+buffers on a smaller, denser core) and the top's bench mutants (93.3%
+against 96.7%: the wrappers' change brought mutant 25, in the region
+memory wrapper's observe register, into the draw, and the release's bench
+did not catch it; the head's bench does, runs/27). Scan wiring rose from
+4.33% to 4.43%.
 
 ## Open items at the head
 
@@ -209,12 +213,17 @@ Known weaknesses:
 - The slow-to-rise faults of the SE pins and the scan enable tree cannot
   be tested by launch on capture, and launch from the shift edge was not
   attempted.
-- Five bench mutants of the top's draw survive (runs/24, and 93.3% again
-  in runs/26). Four are in the
+- Five bench mutants of the top's draw survive (runs/27). Four are in the
   partition's record FIFO, which never holds more than one record at the
   top, so no port of the top can show them. The fifth, in the memory-test
-  controller, is made redundant by the fixed March C- lengths. A sixth
-  survivor of runs/23 is caught by a test added after the release.
+  controller, is made redundant by the fixed March C- lengths. These
+  arguments rest on reading the RTL and on probes (runs/24), not on
+  proofs.
+- The bench reads a memory's observe register only in the test-mode
+  reads of region entry 69 of `u_part2` (runs/27). They meet the edge at
+  offsets of 5 to 9 `clk` edges from the request, chosen around the
+  latency seen in RTL simulation (7). If the latency moved by more than
+  two edges, no read would return the register, and the run fails then.
 - Three mutants of the partition's own draw survive its locked bench
   (runs/25): the blocky divider's reset held off, the value that the tile
   update's first-tile flag takes at reset inverted, and a thumbnail bank's
