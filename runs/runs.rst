@@ -54,5 +54,6 @@ Timing is at SS with 5% OCV and 28 ps of setup uncertainty, with ideal
 clocks before the clock tree; hold is at SS before the tree and the worst
 of SS and FF after it. Routed figures are after extraction, and for the
 signed-off rows they are the sign-off command's. Each run has a record
-here, named by its number and title (run 12 covers the corner libraries
-and the top's wells and has no row).
+here, named by its number and title. Run 12 covers the corner libraries
+and the top's wells, and run 27 a change of the top bench; neither has a
+row.
