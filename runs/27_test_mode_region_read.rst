@@ -93,9 +93,22 @@ The survivors are 11, 92, 98 and 104 in the partition's record FIFO and
 command reports the mutant figures without recording them, so
 ``runs/signoff.csv`` does not change.
 
-Not done here
--------------
+Gate simulation
+---------------
 
-The command's gate simulation of the new bench needs the final netlists,
-which this machine did not hold when the test was written; its result is
-in the record of the rebuild that followed, or is stated there as not run.
+This machine held no build when the test was written, so the layout was
+started again from an empty folder (``make signoff SIGNOFF_JOBS=4
+THREADS=4 ROUTE_THREADS=8`` in a clone of ``c7385d4``, fast-forwarded to
+``785bd98`` before any sign-off step; both differ from the head only in
+the bench and documents). Once it had written the partition's views,
+``signoff run signoff/pfd_top.toml -j 3 --only gatesim`` (20:11:08 to
+20:13:23) ran the bench on ``files.synth``: all 11 runs passed from three
+random starts and from all ones, 44 of 44, and in each ``+test=testmode``
+run one or two of the 20 reads returned 0x115. The item on the final
+netlist failed, because the top's ``6_final.odb`` did not exist yet::
+
+  ERROR gatesim      11 of 12 items passed, 131 s
+          error final/build: files.odb: there is no file build/pfd_top/6_final.odb
+
+The bench on the final netlists has therefore not been run. The top's
+layout was still being built when this record was written.

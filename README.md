@@ -201,6 +201,12 @@ rows, the scan wiring miss and the `pfd_top:lvs:wells` `tool:` row, and
 `signoff/pending` holds the same two, with their figures and causes. No
 bench run is open, so every bench run must pass.
 
+The top bench gained its test-mode region reads after runs/26, so the
+top's verdict above comes from the earlier bench. With the head's bench
+the command's `bench`, `coverage` and `mutants` checks pass, and its gate
+simulation passes on the synthesized netlist; on the final netlists it
+has not been run (runs/27).
+
 | Item | Figure | Cause |
 |---|---|---|
 | `pfd_top:lvs:wells` | 1,532 n-wells reported without a tap, all inside the partitions (runs/26; Release 1.2: 1,536) | a fault of the command, which states that it does not check inside a partition. `make check-well-taps` stands in |
